@@ -1,0 +1,393 @@
+Ongole-CLE interface
+====================
+
+Ongole-CLE holds the correlation pyramid of one 64 x 48 tile of second-frame
+features and answers correlation lookups on it. You load a tile over the feature
+link, then send queries over the query link and read 196 correlations for each
+query from the correlation link. Software controls the tile through AHB-Lite
+registers. This document gives everything that is visible at the ports and
+registers, and is the reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - Engine, registers, query, feature and correlation links
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - AHB-Lite interface and ``irq``
+
+``rst_n`` is the core reset. It is active low, can be asserted and released at
+any time, and is synchronized inside the block. ``hresetn`` is the AHB-Lite reset.
+It is active low, can be asserted at any time and must be released on a rising
+edge of ``hclk``, as AMBA requires. The block uses it directly as a synchronous
+reset of the ``hclk`` logic, so an access presented in the first cycle after
+``hresetn`` rises is captured.
+
+A core reset alone takes effect within three ``clk`` cycles of ``rst_n`` falling.
+It drops every query in flight, empties the output FIFO, aborts any fill and
+returns the tile to EMPTY. ``qry_ready``, ``feat_ready`` and ``corr_valid`` are low
+from then until the engine can take a transfer. Tile contents are lost, and the
+register file returns to its reset values. A fabric reset alone resets the AHB
+interface only. Queries, fills and correlations go on unchanged.
+
+Query link
+----------
+
+A query is one transfer of ``qry_data`` with ``qry_valid`` and ``qry_ready`` both
+high at a rising edge of ``clk`` (the accept edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``qry_data``
+     - Field
+     - Format
+   * - 8c+7 to 8c, c = 0 to 63
+     - Query feature channel c
+     - Signed INT8
+   * - 527 to 512
+     - Pixel x
+     - Unsigned
+   * - 543 to 528
+     - Pixel y
+     - Unsigned
+   * - 559 to 544
+     - Flow x
+     - Signed, 1/16 pixel
+   * - 575 to 560
+     - Flow y
+     - Signed, 1/16 pixel
+
+``qry_ready`` comes from a register. It is high only in the READY tile state.
+An idle engine in READY holds it high. While a query runs, ``qry_ready`` rises
+so that a query presented at once is accepted 64 cycles after the previous one,
+and its groups follow the previous query's groups without a gap. It falls in
+the cycle after every accept, in the cycle after a LOAD write takes effect, and
+during a core reset. It also stays low while an accepted query has not yet
+started, which happens only when ``corr_ready`` has held the engine. The source
+must hold ``qry_valid`` and ``qry_data`` until the accept, as usual for a
+valid/ready link. ``qry_ready`` can fall without an accept.
+
+Correlation link
+----------------
+
+Each query gives 49 beats of four correlations. ``corr_valid`` stays high and
+``corr_data`` and ``corr_last`` stay unchanged until ``corr_ready`` is high at a
+rising edge. ``corr_last`` is high on the 49th beat of each query. Queries are
+answered in the order of acceptance, and beats of different queries never mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``corr_data``
+     - Correlation
+   * - 16k+15 to 16k, k = 0 to 3
+     - Correlation 4n+k of the query's stream, signed 16-bit, on beat n
+
+The stream of 196 correlations of a query is level 0 first, then levels 1, 2
+and 3. Each level gives a 7 x 7 window row by row, from dy = -3 to 3, each row
+from dx = -3 to 3. Beats run on across level boundaries, so beat 12 holds the
+last correlation of level 0 and the first three of level 1.
+
+With ``corr_ready`` held high and no gaps on the query link, the latency from
+the accept edge to the first edge at which the query's first beat is presented
+with ``corr_valid`` high is 19 cycles, the same for every query, and never more
+than 24. While ``corr_ready`` is low the engine holds its bank reads so that its
+32-beat output FIFO never overflows. No beat is lost or repeated, whatever the
+pattern of ``corr_ready``.
+
+Feature link
+------------
+
+A feature beat is one transfer of ``feat_data`` with ``feat_valid`` and
+``feat_ready`` both high at a rising edge of ``clk``. Beat n of a fill is pixel
+x = n mod 64, y = n / 64 of the tile, and bits 8c+7 to 8c carry channel c as a
+signed INT8.
+
+``feat_ready`` comes from a register. It is high in the LOADING state while
+fewer than 3,072 beats of the fill have been accepted, and low in every other
+state, so it is low from the cycle after the 3,072nd accepted beat. The fill
+accepts one beat in every cycle. ``feat_valid`` can be low in any cycle.
+
+Tile states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - EMPTY
+     - After a core reset, or after an aborted fill. No query or beat is accepted.
+   * - 1
+     - DRAINING
+     - LOAD was written in READY. No query is accepted, and queries already
+       accepted are answered from the old tile.
+   * - 2
+     - LOADING
+     - Feature beats are accepted.
+   * - 3
+     - POOLING
+     - All 3,072 beats are in, and levels 1 to 3 are being written.
+   * - 4
+     - READY
+     - Queries are accepted.
+
+A write of 1 to CTRL.LOAD acts in every state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State at the write
+     - Outcome
+   * - EMPTY
+     - LOADING. The next accepted beat is pixel 0.
+   * - READY
+     - DRAINING. ``qry_ready`` is low from the cycle after the write takes effect.
+       A query accepted at the same edge as the write is answered from the old tile.
+   * - DRAINING
+     - No change.
+   * - LOADING or POOLING
+     - The fill is aborted and the tile goes to EMPTY with ``feat_ready`` low.
+       You then restart the encoder's stream and write LOAD again.
+
+DRAINING ends when the last beat of the last accepted query has left the
+correlation link. The tile then goes to LOADING. POOLING ends when the last
+pooled word is written. The tile then goes to READY and sets IRQ.READY.
+Beats offered in any state but LOADING, or beyond the 3,072nd, are not taken.
+
+Registers
+---------
+
+The registers sit at ``haddr[11:0]`` on 32-bit words. ``haddr[1:0]`` and
+``ahb_hsize`` are not decoded, so every access reads or writes a whole register.
+Unlisted addresses read zero and ignore writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x0C1E0004
+     - [31:16] 0x0C1E, [3:0] dot-product lanes per slice
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] LOAD, write 1 to act, reads 0. [1] IRQ_EN.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [2:0] tile state code
+   * - 0x00C
+     - IRQ
+     - W1C
+     - 0
+     - [0] READY, set when the tile enters READY
+   * - 0x010
+     - BEATS
+     - RO
+     - 0
+     - [11:0] beats accepted in the current fill, 0 to 3,072
+   * - 0x014
+     - QUERIES
+     - RO
+     - 0
+     - Queries accepted since the core reset, modulo 2\ :sup:`32`
+   * - 0x018
+     - CORR_BEATS
+     - RO
+     - 0
+     - Correlation beats sent since the core reset, modulo 2\ :sup:`32`
+
+``irq`` is IRQ.READY AND CTRL.IRQ_EN, synchronized to ``hclk``. It is a level and
+stays high until software clears IRQ.READY or IRQ_EN.
+
+The registers live in the ``clk`` domain. An access crosses by a four-phase
+handshake, and the AHB interface inserts wait states (``ahb_hreadyout`` low) until
+the access is done. Reads return the register's value at the time the core
+performs the access. Accesses complete in order. A transfer is an address phase
+with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY
+transfers get a zero-wait OKAY.
+
+Accesses and resets
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Access while the core is in reset, as seen through the interface's own
+       synchronized copy of ``rst_n``
+     - Two-cycle ERROR response, without crossing. A read returns zero.
+   * - Core reset asserted while an access waits
+     - The access ends with ERROR. Whether a write took effect is not defined,
+       since the core reset clears the registers anyway.
+   * - Access in the first cycle after the core reset ends
+     - ERROR while the synchronized copy still shows reset, else completes normally.
+       It never hangs.
+   * - Fabric reset during an access
+     - The access is abandoned. A write that was in flight either takes effect
+       completely or not at all, never with part of its address or data.
+   * - Access in the first cycle after ``hresetn`` rises
+     - Captured and completed. Wait states last until the handshake of any
+       abandoned access has returned to idle.
+
+Slice interface
+---------------
+
+The block is built from eight identical ``cle_slice`` partitions. Slice s holds
+channels 8s to 8s+7. Its ports run on ``clk``, and ``rst_n`` is a synchronous
+reset, pipelined from the top with the same latency to every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low
+   * - ``bc_valid``
+     - in
+     - 1
+     - Query command strobe, one cycle per query
+   * - ``bc_entry``
+     - in
+     - 1
+     - Query-vector buffer entry of the command
+   * - ``bc_origin``
+     - in
+     - 64
+     - Footprint origins, level l at bits 16l+7 to 16l (x) and 16l+15 to 16l+8 (y)
+   * - ``bc_hold``
+     - in
+     - 1
+     - Issue hold, stop starting new groups
+   * - ``qv_data``
+     - in
+     - 64
+     - ``qry_data[64s+63:64s]``, straight from the query port
+   * - ``ps_valid``
+     - out
+     - 1
+     - One group's partial sums
+   * - ``ps_data``
+     - out
+     - 76
+     - Lane k's 19-bit signed partial sum at bits 19k+18 to 19k
+   * - ``fill_start``
+     - in
+     - 1
+     - The next fill beat is pixel 0
+   * - ``fill_valid``
+     - in
+     - 1
+     - An accepted feature beat
+   * - ``fill_data``
+     - in
+     - 64
+     - ``feat_data[64s+63:64s]`` of that beat
+   * - ``fill_busy``
+     - out
+     - 1
+     - Level 0 or pooled writes still pending
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan shift
+
+A command reaches the slice pins five cycles after its query's accept edge. The
+slice registers ``qv_data`` in every cycle through a five-stage delay line, so at
+``bc_valid`` the line's output holds the query's vector, which is written into
+entry ``bc_entry``. Origins are signed 8-bit values, saturated by the top to
+the range -8 to 64, in which -8 and 64 lie wholly outside every level.
+
+Each slice walks the footprint of each level in 2 x 2 groups, level 0 to 3,
+then row pair r = 0 to 3, then column pair c = 0 to 3, one group in every cycle
+unless ``bc_hold`` is high. Group (l, r, c) covers x0 = ox + 2c and
+y0 = oy + 2r of level l. Lane 0 takes (x0, y0), lane 1 (x0+1, y0), lane 2
+(x0, y0+1) and lane 3 (x0+1, y0+1). A command that arrives while a query is
+still issuing waits in a pending register and starts in the cycle after the
+last group. All slices make the same decisions in the same cycles.
+
+Memory layout
+-------------
+
+Each slice has eight banks of 256 words of 128 bits. Pixel (x, y) of level l
+lies in bank 4(y mod 2) + (floor(x/2) mod 4), at word base(l) + floor(y/2)(W/8)
++ floor(x/8), in bits 63 to 0 for an even x and 127 to 64 for an odd one. Within
+a pixel, channel 8s+k of slice s is at bits 8k+7 to 8k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Extent W x H
+     - Base word
+   * - 0
+     - 64 x 48
+     - 0
+   * - 1
+     - 32 x 24
+     - 192
+   * - 2
+     - 16 x 12
+     - 240
+   * - 3
+     - 8 x 6
+     - 252
+
+Arithmetic
+----------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right, which
+rounds towards minus infinity.
+
+Pooling. Pixel (X, Y) of level l+1 is, channel by channel,
+F(l+1)[Y][X] = (F(l)[2Y][2X] + F(l)[2Y][2X+1] + F(l)[2Y+1][2X] +
+F(l)[2Y+1][2X+1] + 2) >>> 2. Level 1 is pooled from level 0, level 2 from the
+stored level 1, and level 3 from the stored level 2.
+
+Target. With x, y, fx and fy from the header, each level l takes
+px = (16x + fx) >>> l and py = (16y + fy) >>> l, as 22-bit signed values. The
+integer parts are ix = px >>> 4 and iy = py >>> 4, the weights wx = px mod 16
+and wy = py mod 16 (the low four bits), and the footprint origin is
+ox = ix - 3, oy = iy - 3.
+
+Dot products. For footprint pixel (i, j), i and j = 0 to 7, at X = ox + i and
+Y = oy + j, D[j][i] = (sum over c of q[c] F(l)[Y][X][c]) >>> 3 when
+0 <= X < W and 0 <= Y < H, and 0 otherwise. D fits in 19 bits.
+
+Interpolation. H[j][d] = (16 - wx) D[j][d] + wx D[j][d+1] for d = 0 to 6 and
+j = 0 to 7. V[j][d] = (16 - wy) H[j][d] + wy H[j+1][d] for j and d = 0 to 6.
+The correlation at dy = j - 3, dx = d - 3 is (V + 128) >>> 8, saturated to
+-32,768 and 32,767.
+
+With both vectors at -128 in every channel, D is 131,072 and the correlation
+saturates at 32,767.
