@@ -68,8 +68,8 @@ high at a rising edge of ``clk`` (the accept edge).
 
 ``qry_ready`` comes from a register. It is high only in the READY tile state.
 An idle engine in READY holds it high. While a query runs, ``qry_ready`` rises
-so that a query presented at once is accepted 64 cycles after the previous one,
-and its groups follow the previous query's groups without a gap. It falls in
+so that a query presented at once is accepted 52 cycles after the previous one,
+and its lane cycles follow the previous query's lane cycles without a gap. It falls in
 the cycle after every accept, in the cycle after a LOAD write takes effect, and
 during a core reset. It also stays low while an accepted query has not yet
 started, which happens only when ``corr_ready`` has held the engine. The source
@@ -99,8 +99,8 @@ last correlation of level 0 and the first three of level 1.
 
 With ``corr_ready`` held high and no gaps on the query link, the latency from
 the accept edge to the first edge at which the query's first beat is presented
-with ``corr_valid`` high is 19 cycles, the same for every query, and never more
-than 24. While ``corr_ready`` is low the engine holds its bank reads so that its
+with ``corr_valid`` high is the same for every query, and never more than 24
+cycles. The specification gives the exact figure. While ``corr_ready`` is low the engine holds its bank reads so that its
 32-beat output FIFO never overflows. No beat is lost or repeated, whatever the
 pattern of ``corr_ready``.
 
@@ -184,7 +184,7 @@ Unlisted addresses read zero and ignore writes, with an OKAY response.
    * - 0x000
      - ID
      - RO
-     - 0x0C1E0004
+     - 0x0C1E0005
      - [31:16] 0x0C1E, [3:0] dot-product lanes per slice
    * - 0x004
      - CTRL
@@ -288,7 +288,7 @@ reset, pipelined from the top with the same latency to every slice.
    * - ``bc_hold``
      - in
      - 1
-     - Issue hold, stop starting new groups
+     - Issue hold, stop starting new lane cycles
    * - ``qv_data``
      - in
      - 64
@@ -296,11 +296,11 @@ reset, pipelined from the top with the same latency to every slice.
    * - ``ps_valid``
      - out
      - 1
-     - One group's partial sums
+     - One lane cycle's partial sums
    * - ``ps_data``
      - out
-     - 76
-     - Lane k's 19-bit signed partial sum at bits 19k+18 to 19k
+     - 95
+     - Lane m's 19-bit signed partial sum at bits 19m+18 to 19m
    * - ``fill_start``
      - in
      - 1
@@ -328,13 +328,19 @@ slice registers ``qv_data`` in every cycle through a five-stage delay line, so a
 entry ``bc_entry``. Origins are signed 8-bit values, saturated by the top to
 the range -8 to 64, in which -8 and 64 lie wholly outside every level.
 
-Each slice walks the footprint of each level in 2 x 2 groups, level 0 to 3,
-then row pair r = 0 to 3, then column pair c = 0 to 3, one group in every cycle
-unless ``bc_hold`` is high. Group (l, r, c) covers x0 = ox + 2c and
-y0 = oy + 2r of level l. Lane 0 takes (x0, y0), lane 1 (x0+1, y0), lane 2
-(x0, y0+1) and lane 3 (x0+1, y0+1). A command that arrives while a query is
-still issuing waits in a pending register and starts in the cycle after the
-last group. All slices make the same decisions in the same cycles.
+Each slice walks the footprints of a query in one fixed order of its 256
+pixels. Pixel p = 0 to 255 lies in level l = p / 64, row pair r = (p mod 64) / 16,
+half h = (p mod 16) / 8, and at w = p mod 8 within that half. It is pixel
+X = ox + 4h + w / 2, Y = oy + 2r + (w mod 2) of level l, so each half is a
+2 x 4 window of one row pair, taken column by column. The slice reads one such
+window in a cycle into a lane buffer. In lane cycle k = 0 to 51 of a query,
+lane m = 0 to 4 takes pixel 5k + m. In lane cycle 51 only lane 0 carries a pixel,
+and lanes 1 to 4 return zero. Lane cycles run one in every cycle unless
+``bc_hold`` is high, and a query takes 52 lane cycles.
+
+A command that arrives while a query still has lane cycles to run waits in a
+pending register, and its lane cycle 0 follows the current query's lane cycle
+51 in the next cycle. All slices make the same decisions in the same cycles.
 
 Memory layout
 -------------

@@ -1,0 +1,33 @@
+// fakeram_256x128 simulation model
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Store the written word as it is, where the kit's model ORs it into the old one
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if ((^{we_in, addr_in}) === 1'bx) begin
+        for (int word = 0; word < 256; word++) begin
+          memory[word] <= 'x;
+        end
+        rd_out <= 'x;
+      end else begin
+        if (we_in) begin
+          memory[addr_in] <= wd_in;
+        end
+        rd_out <= memory[addr_in];
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
