@@ -1,0 +1,218 @@
+Ongole-CLE design review
+========================
+
+The block's plan was reviewed before design work by working concrete cases
+through it. Each finding below is a case that failed, with its fix in the
+specification and the test or run that covers it. DR-19 to DR-22 came from a
+second review of the fixed plan. Testbench runs are named by their plusargs
+(``+test=NAME``), and layout and timing runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 15 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - Query A is accepted at cycle 0 and issues at cycles 6 to 69. Query B,
+       accepted at cycle 1, has its vector leave the five-stage delay line at
+       cycle 6 while its command waits until cycle 64, so its entry takes the
+       port's bits of cycle 64, or, with the command queued, its first beat
+       leaves at cycle 83. A skid entry fails the same way.
+     - serious
+     - No skid entry. ``qry_ready`` is a register raised only when as many lane
+       cycles of the running query are left as there are cycles from an accept
+       to its first lane cycle, and cleared on the accept, so every query has
+       the same latency of 19 cycles. The command carries the buffer entry.
+     - workload, gaps, RTL assertion on the entry written
+     - test planned
+   * - DR-2
+     - The tile stayed in LOADING until the last pooled word was written, at
+       least four cycles after beat 3,072, and ``feat_ready`` followed the state.
+       An encoder already presenting the next tile lost its first beats, and
+       every later tile was shifted without a flag.
+     - serious
+     - Tile control counts beats and drops ``feat_ready`` from the cycle after
+       the 3,072nd. A POOLING state follows LOADING.
+     - next_tile
+     - test planned
+   * - DR-3
+     - With both vectors at -128 in all 64 channels the scaled dot product is
+       131,072, four times the 16-bit maximum, so the strongest match wrapped to
+       a negative value. A self-correlation at an RMS channel value of 64
+       already reaches 32,768.
+     - serious
+     - 19 integer bits through interpolation, a stated rounding and saturation
+       to 16 bits, in the interface and in the reference model.
+     - saturation
+     - test planned
+   * - DR-4
+     - The return nets alone are 77 wires a slice over 2,816 um of trips. With
+       repeaters spaced for 160 ps, 616 to 1,078 segments lie between 120 and
+       160 ps, against a B0 budget of about 540 instances at the top.
+     - serious
+     - A0 spaces the repeaters of the long broadcast and return nets for
+       120 ps.
+     - B0 trial timing run on the first routed A0 top, counting violations
+       against 3% of its instances
+     - open
+   * - DR-5
+     - With the macros' clock advance sized for 6 ps, the 1,104 macro inputs of
+       a slice sit near zero hold slack, and B0's 4 ps more need about 1,104
+       fixes against a budget of about 780. An ``ICGx1`` driving 16 flops gives
+       a 147 ps clock slew at SS, which only a tree change could mend.
+     - serious
+     - A0 builds its clock trees to 120 ps and sizes the macro clock advance
+       for 10 ps of hold uncertainty.
+     - B0 trial timing run on the first routed A0 slice
+     - open
+   * - DR-6
+     - LOAD waited until no query was in flight. Under a steady stream each
+       query is accepted before the previous one's beats are out, so LOAD never
+       took effect and the encoder stalled.
+     - moderate
+     - A LOAD write closes admission at once (DRAINING). Queries accepted before
+       it are answered from the old tile.
+     - load_stream
+     - test planned
+   * - DR-7
+     - With five lanes and the 2 x 2 walk, a query at pixel (32, 24) with zero
+       flow puts (36, 22) and (29, 24) in bank 2 at words 92 and 99 in one
+       cycle, and takes 62 cycles instead of 52. With three lanes the worst case
+       is 88 against 86.
+     - moderate
+     - For a lane count other than four, the scheduler fetches 2 x 4 windows of
+       one row pair into a lane buffer, which never conflict, and the latency
+       table is redone. Five lanes are built this way.
+     - workload with random flows measures 52 cycles a query, scheduler
+       assertion on each window's banks
+     - test planned
+   * - DR-8
+     - A ``qry_data`` register inside ``u_slice_0`` has at least 420 ps of clock
+       latency at SS, so with a minimum input delay of 0 its hold slack is
+       -47 ps at best, and balancing the centre to it breaks the north outputs.
+       Clocking the centre early and the far slices late would break the 5%
+       port-register skew rule.
+     - moderate
+     - A balanced clock spine along the north strip, balanced to the slices'
+       insertion delay. The slice's port budgets come from its worst placement.
+     - Clock report of the port registers at every corner, flat timing of every
+       port
+     - open
+   * - DR-9
+     - The issue hold counted the beats of whole queries in flight, 49, more
+       than the output FIFO holds.
+     - lesser
+     - The hold compares the stored beats with the 14 that lane cycles already
+       started can still deliver, and holds at 18 of 32.
+     - gaps (long and random ``corr_ready`` stalls), FIFO overflow assertion
+     - test planned
+   * - DR-10
+     - The pooling read-back needs read data in the south band, where the fill
+       unit sat.
+     - lesser
+     - The fill and pooling unit sits in the channels beside the macro pins.
+     - Slice floorplan and its congestion map
+     - open
+   * - DR-11
+     - A register behind a clock gate whose enable is low never sees the
+       synchronous reset, and stays unknown in the four-state run.
+     - lesser
+     - The reset is ORed into every gate's enable.
+     - Four-state reset simulation, with reset applied while the gates are
+       disabled
+     - test planned
+   * - DR-12
+     - An AHB access during a core-only reset waited out the whole reset.
+     - lesser
+     - The ``hclk`` side answers with ERROR from its synchronized copy of the
+       core reset.
+     - core_reset (an access during the reset and one in the first cycle
+       after)
+     - test planned
+   * - DR-13
+     - After a one-cycle fabric reset while the acknowledge was high, the first
+       access could complete on the stale acknowledge.
+     - lesser
+     - The ``hclk`` side waits for the synchronized acknowledge to be low before
+       its first request (see DR-22).
+     - fabric_reset (a short ``hresetn`` pulse mid-access, then an access in the
+       first cycle after)
+     - test planned
+   * - DR-14
+     - A stream of fewer than 3,072 beats left the tile in LOADING with no way
+       out but a core reset.
+     - lesser
+     - A LOAD in LOADING or POOLING aborts the fill (see DR-19).
+     - abort (a partial fill, LOAD, then a full fill)
+     - test planned
+   * - DR-15
+     - A core reset in mid-fill leaves the encoder holding a beat that the next
+       LOAD would take as pixel 0.
+     - lesser
+     - The integration notes require the encoder's stream to be restarted
+       before LOAD is written.
+     - core_reset (a reset in mid-fill, following that rule)
+     - test planned
+   * - DR-16
+     - A 10% derate on the typical-only macros is mild beside the standard
+       cells' TT-to-SS slowdown of about 1.45.
+     - lesser
+     - The SDC derates the macros by the cells' measured corner ratios, 1.52
+       late at SS and 0.69 early at FF with OCV.
+     - The constraints, their derivation in the specification, the derate
+       check script
+     - test planned
+   * - DR-17
+     - Sizing A0 at exactly 48% would leave B0 above it if 48% were a maximum.
+     - lesser
+     - The target is measured on the routed A0 slice, and B0's change to it is
+       reported.
+     - Utilization script on both steppings
+     - open
+   * - DR-18
+     - Scan hops between neighbouring slices cross the top's clock skew.
+     - lesser
+     - The hops are timed in shift mode at FF and repaired.
+     - Shift-mode hold at FF
+     - open
+   * - DR-19
+     - A LOAD written during LOADING restarted the fill at pixel 0 and took a
+       beat from the middle of the encoder's stream as pixel 0.
+     - moderate
+     - A LOAD in LOADING or POOLING aborts the fill to EMPTY with ``feat_ready``
+       low. Software restarts the stream and writes LOAD again.
+     - abort
+     - test planned
+   * - DR-20
+     - An issue hold during just-in-time admission lets a command arrive before
+       the previous query has finished issuing, and a third query then
+       overwrites a vector still in use.
+     - serious
+     - Each slice scheduler has one pending-command register. ``qry_ready`` stays
+       low while an accepted query has not yet started its first lane cycle.
+     - gaps, RTL assertion on the entry written
+     - test planned
+   * - DR-21
+     - An AHB write in the first cycles after ``hresetn`` rose was lost behind
+       the two-flop reset synchronizer, with an OKAY response.
+     - moderate
+     - ``hresetn`` is used directly as the synchronous reset of the ``hclk``
+       logic, since AMBA releases it synchronously.
+     - fabric_reset
+     - test planned
+   * - DR-22
+     - A fabric reset during a crossing could change the address and data while
+       the core captured them, so a write could land in another register.
+     - moderate
+     - The crossing's address, data and write flag registers have no reset and
+       load only when a request starts. After a fabric reset the interface
+       waits 8 ``hclk`` cycles and then for the synchronized acknowledge to be
+       low.
+     - fabric_reset. RTL simulation cannot show a half-changed word, so the
+       structure is also checked by the crossing check of sign-off.
+     - test planned

@@ -1,0 +1,238 @@
+Ongole-CLE integration notes
+============================
+
+Ongole-CLE lies between the NPU's update network to the north and the feature
+encoder to the south, with its AHB-Lite port and interrupt at the west end. The
+NPU sends queries and takes correlations on ``clk``, the encoder streams one
+tile of features on ``clk``, and software controls the tile over AHB-Lite on
+``hclk``. What is seen at each port is defined in *Ongole-CLE interface*. These
+notes give what the SoC around the block must do.
+
+Bring-up
+--------
+
+In normal operation you bring the block up as follows.
+
+1. Start ``clk`` and ``hclk`` and assert ``rst_n`` and ``hresetn``. Both resets act
+   on clock edges, so keep both clocks running while they are asserted.
+2. Release ``hresetn`` on a rising edge of ``hclk``, and release ``rst_n`` at any
+   time.
+3. Accesses get an ERROR response until the AHB-Lite interface sees the core
+   out of reset, about three ``hclk`` cycles after ``rst_n`` rises. Read ID until
+   the read completes with OKAY.
+4. Set CTRL.IRQ_EN if you use ``irq``, and write CTRL.LOAD. The tile goes to
+   LOADING and ``feat_ready`` rises.
+5. The encoder streams the tile's 3,072 beats from pixel 0. ``feat_ready`` falls
+   after the last one.
+6. When pooling ends, the tile is READY, IRQ.READY is set and ``qry_ready``
+   rises. Clear IRQ.READY by writing 1 to it.
+7. The NPU sends queries and takes 49 beats for each, in order.
+8. For the next tile, write CTRL.LOAD again. Admission closes at once, the
+   queries already accepted are answered from the old tile, and the fill starts
+   after their last beat has left.
+
+Update network
+--------------
+
+The query and correlation links are valid/ready links on ``clk``. The NPU must
+hold ``qry_valid`` and ``qry_data`` until the accept, and must not wait for
+``qry_ready`` before it raises ``qry_valid``. ``qry_ready`` can fall without an
+accept, for example when a LOAD is written.
+
+With ``qry_valid`` held high and ``corr_ready`` high, a query is accepted every
+52 cycles and its first beat follows at the fixed latency that the specification
+gives. Queries are answered in the order of acceptance, and ``corr_last`` marks
+the 49th beat of each. The correlation stream averages 49 beats in 52 cycles, so
+a sink that takes a beat whenever one is offered never slows the engine.
+
+``corr_ready`` can be low at any time and for any length. The engine then stops
+starting new lane cycles before its 32-beat output FIFO can overflow (the issue
+hold), and no beat is lost or repeated. Note that backpressure also holds back
+admission. While an accepted query has not yet started, ``qry_ready`` stays low,
+so backpressure on the correlation link lowers the query rate and lengthens the
+latency of the queries that it delays.
+
+A core reset drops every query in flight. Queries accepted before it are never
+answered, and ``corr_valid`` can fall while a beat waits for ``corr_ready``. Reset
+the NPU's query and correlation state with ``rst_n``, or treat a core reset as
+the loss of every outstanding query.
+
+Feature encoder
+---------------
+
+Beat n of a fill is pixel n of the tile, so the encoder must start every tile at
+pixel 0 and send the pixels in order. ``feat_ready`` is high only in LOADING,
+until the tile's last beat has been accepted. The encoder can present the next
+tile at once after the last beat, and nothing is taken until the next LOAD takes
+effect. ``feat_valid`` can be low in any cycle.
+
+Two cases need the encoder's stream to be restarted, because a beat that it
+still holds would otherwise be taken as pixel 0 of the next fill:
+
+* After a core reset, restart the encoder's stream before you write LOAD.
+* To abandon a fill, for example a stream that ended short of 3,072 beats, write
+  LOAD while the tile is in LOADING or POOLING. The fill is aborted and the tile
+  goes to EMPTY with ``feat_ready`` low. Restart the encoder's stream, then write
+  LOAD again.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Effect of this reset alone
+   * - ``rst_n``
+     - Asynchronous
+     - Asynchronous, synchronized inside
+     - Drops queries, fill and tile, clears the registers
+   * - ``hresetn``
+     - At any time
+     - On a rising edge of ``hclk``
+     - Resets the AHB-Lite interface only, the engine goes on
+
+``hresetn`` is used directly as a synchronous reset, so it must meet the same
+input budget as the other AHB-Lite inputs, and an access in the first cycle
+after it rises is captured. An access that a fabric reset interrupts is
+abandoned. A write in flight then either takes effect completely or not at all.
+An access in the first 8 ``hclk`` cycles after a fabric reset is held in wait
+states until they have passed, and longer if the abandoned handshake has not
+yet returned to idle.
+
+While the AHB-Lite interface sees the core in reset, it answers every access
+with ERROR, and an access that is waiting when the core reset is asserted ends
+with ERROR. That second case needs ``rst_n`` to stay low for at least three
+``hclk`` cycles (7.5 ns). A shorter pulse can reset the core without the
+interface seeing it, and the waiting access may then complete with OKAY after
+the core leaves reset.
+
+The two resets need no particular order. After scan shifting, assert both before
+functional use, because shifting leaves every register at an arbitrary value.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - North edge, centre
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+   * - ``hclk``
+     - West end
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+
+The block is timed in two modes. In ``func``, ``scan_en`` is held at 0, and in
+``shift`` it is held at 1 with both clocks at 10 ns. ``clk`` and ``hclk`` are
+asynchronous, so put them in asynchronous clock groups in the SoC constraints.
+The block bounds its own crossings. ``rst_n`` is asynchronous and needs no timing
+from the SoC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Outside budget, each way
+   * - Update network
+     - ``qry_*``, ``corr_*``
+     - North
+     - 360 ps
+   * - Feature fill
+     - ``feat_*``
+     - South
+     - 410 ps
+   * - AHB-Lite
+     - ``ahb_*``, ``irq``, ``hresetn``
+     - West
+     - 1.25 ns
+   * - Scan
+     - ``scan_*``
+     - West
+     - 30% of the period
+
+The budget is the time the SoC may take outside the block, counted from the mean
+clock arrival at the block's port registers, and the minimum is zero. The block
+is closed with ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
+output, so drive the inputs at least that strongly and buffer any output that
+carries more. The port registers lie within 45 ps of the block's mean clock
+arrival at every corner. The Liberty view times each port from the block's clock
+pin, with the block's clock tree included.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout and the installed tools.
+None is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout, with the eight slices merged into the top
+   * - LEF
+     - Abstract with pins, obstructions and the supply straps
+   * - Liberty
+     - Timing at the slow and the fast corner, each written alone
+   * - Netlist
+     - Verilog after layout, with scan
+   * - SPEF
+     - Extracted parasitics at each corner
+   * - SDC
+     - Constraints of each mode
+
+Each view exists for both levels (``cle_slice`` and ``ongole_cle``) and for both
+steppings (A0 and B0). You need the top's views for the SoC, and the slice's for
+flat timing. Both Liberty views are written from constraints without the
+driving cells, so that no arc includes a driver's delay. Timing through the
+SRAM macros rests on their typical-only model and is an estimate.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - In
+     - Out
+     - Registers
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[3:0]``
+     - ``scan_out[3:0]``
+     - The top's ``clk`` registers and the eight slices in series
+   * - 4
+     - ``hclk``
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - The AHB-Lite interface
+
+Every register is on a chain, and each chain keeps to one clock. ASAP7's scan
+flops have only an inverted output, so every stage inverts the shifted data.
+Read the chains' order and length from the hand-off netlist. ``scan_en`` is
+timed at 30% of the period and also opens every clock gate. It must be held low
+in functional operation.
+
+Power
+-----
+
+The block has one supply, always on. Its supply pins, VDD and VSS, are the top's
+M7 straps over the slices, where the chip's grid lands. The static IR-drop limit
+of 3% covers the drop from those pins to the cells, 2.0% in the top and 1.0% in
+each slice. The drop of the chip's grid above M7 is the SoC's own and adds to
+it. The grid is checked with each of the 64 SRAM macros drawing 3 mW, their
+power when read every cycle, 192 mW in all.

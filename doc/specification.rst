@@ -1,0 +1,798 @@
+Ongole-CLE specification
+========================
+
+Ongole-CLE answers optical-flow correlation lookups for the update network of
+the NPU. You fill it with one 64 x 48 tile of second-frame features from the
+feature encoder, and it then returns the 196 correlations of each query on that
+tile, one query every 52 cycles of the 1.1 GHz core clock. The block is built on
+ASAP7 from eight identical hardened slices (``cle_slice``) under a flat top level
+(``ongole_cle``), about 226,000 placed cells and 64 SRAM macros in all.
+
+The ports, registers, tile states, memory layout, arithmetic and the slice
+interface are defined in *Ongole-CLE interface*, which is binding. This
+specification describes how the block is built to meet it, and derives the sizes
+and margins that the layout and the constraints follow.
+
+Data flow
+---------
+
+Slice s owns channels 8s to 8s+7 of each pixel. The slices stand in one row,
+``u_slice_0`` at the west end to ``u_slice_7`` at the east, and bits 64s+63 to
+64s of the query vector and of the feature beat enter the block at the edges
+directly above and below slice s.
+
+Fill
+~~~~
+
+Each feature beat is captured under its slice in the south strip and passed to
+the slice's fill and pooling unit. The unit pairs two horizontally adjacent
+pixels into one 128-bit word before it writes, because the macros have no write
+mask. When it writes a word of an odd row, it reads the word above back from the
+even-row banks in the same cycle and averages the four pixels of the two words
+into one pixel of the next level, so no line buffer is needed. Levels 2 and 3
+are formed in the same way from the stored level below. Level 0 writes always
+win the bank port, so the fill takes one beat each cycle and the feature link
+never waits on the banks.
+
+Query
+~~~~~
+
+The top registers the 64-bit header at the accept edge, computes the target,
+footprint origin and bilinear weights of each level, and broadcasts one command
+per query (a buffer entry and four origins) to all slices. The 512-bit vector
+does not pass through the top's logic. Each slice takes its 64 bits straight
+from the query port above it into a five-stage delay line, which matches the
+command's latency, and writes them into the query-vector buffer entry that the
+command names.
+
+The slice's bank scheduler then reads the four footprints as 2 x 4 windows of
+one row pair, and the alignment network puts each window's eight pixels into a
+lane buffer. In each lane cycle the five dot-product lanes take the next five
+pixels of the query's fixed order from the buffer, and the slice returns five
+19-bit partial sums. The top adds the eight slices' partial sums, scales
+them by 1/8, interpolates the 7 x 7 window of each level and streams the
+correlations out four to a beat through a 32-beat output FIFO. A full-scale dot
+product is 131,072 after the scale, four times the 16-bit range, so the
+reduction and the interpolator keep 19 integer bits and saturate only the final
+correlation.
+
+Lockstep
+~~~~~~~~
+
+Every slice receives the same command and the same issue hold in the same
+cycle, holds its channels of the same pixels at the same addresses, and
+makes the same scheduling decisions. The eight partial sums of a lane cycle
+therefore reach the top in the same cycle and are added without any alignment.
+The reduction asserts that the eight ``ps_valid`` signals agree in each cycle,
+and the top asserts that slice 0's returns follow its copy of the lane schedule
+at a fixed delay.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Function
+   * - Query intake
+     - ``cle_query_intake``
+     - top
+     - Header register, just-in-time admission, copy of the lane schedule
+   * - Weight generation
+     - ``cle_weight_gen``
+     - top
+     - Level targets, footprint origins and bilinear weights
+   * - Slice broadcast
+     - ``cle_broadcast``
+     - top
+     - Command, issue hold and reset to the slices, in two stages
+   * - Reduction
+     - ``cle_reduce``
+     - top
+     - Return trip, sum of the eight partial sums of each lane, scale by 1/8
+   * - Interpolator
+     - ``cle_interp``
+     - top
+     - Horizontal and vertical blend, reorder buffer in stream order
+   * - Output FIFO
+     - ``cle_out_fifo``
+     - top
+     - 32 beats, output register, issue hold
+   * - Tile control
+     - ``cle_tile_ctrl``
+     - top
+     - Tile states, beat count, feature capture registers
+   * - Registers
+     - ``cle_regs``
+     - top
+     - Register file and the core side of the register crossing
+   * - AHB-Lite interface
+     - ``cle_ahb_if``
+     - top
+     - ``hclk`` side of the crossing, wait states, responses, ``irq``
+   * - Fill and pooling
+     - ``cle_fill``
+     - slice
+     - Pixel pairing, level 0 writes, pooled levels 1 to 3
+   * - Bank scheduler
+     - ``cle_bank_sched``
+     - slice
+     - Window fetch, lane cycles, pending command, bank addresses and enables
+   * - Alignment network
+     - ``cle_lane_align``
+     - slice
+     - Puts the eight pixels of a window in order from the eight read words
+   * - Lane buffer
+     - ``cle_lane_buffer``
+     - slice
+     - 24 pixel slots in three parts, five lane operands a cycle
+   * - Dot-product lane
+     - ``cle_dot_lane``
+     - slice
+     - 8-term INT8 dot product in two stages, five lanes a slice
+   * - Query-vector buffer
+     - ``cle_qv_buffer``
+     - slice
+     - Five-stage delay line and two entries
+   * - Bank
+     - ``cle_sram``
+     - slice
+     - Wrapper of one ``fakeram_256x128`` macro
+   * - Synchronizer
+     - ``cle_sync``
+     - top
+     - Two-flop synchronizer
+   * - Clock gate
+     - ``cle_clock_gate``
+     - both
+     - Wrapper of one ``ICGx1_ASAP7_75t_R``
+
+Query pipeline
+--------------
+
+Latency
+~~~~~~~
+
+The table follows a query from its accept edge A to the output register. The
+edge column gives the edge at which the step's last register loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Edge
+   * - Intake register (the header loads at the accept edge itself)
+     - 0
+     - A
+   * - Weight generation, target then origins and weights
+     - 2
+     - A+2
+   * - Broadcast, half-row copy then slice copy, which drives the slice pins
+     - 2
+     - A+4
+   * - Slice boundary register, and the vector written into its entry
+     - 1
+     - A+5
+   * - Window 0 into the bank address and enable registers
+     - 1
+     - A+6
+   * - Macro read
+     - 1
+     - A+7
+   * - Alignment into the lane buffer
+     - 1
+     - A+8
+   * - Lane cycle 0 into the lane operand registers, beside the query vector
+     - 1
+     - A+9
+   * - Dot-product lane, two stages, the second being the ``ps_data`` register
+     - 2
+     - A+11
+   * - Return trip, above the slice then at the centre
+     - 2
+     - A+13
+   * - Reduction, half sums then total and scale
+     - 2
+     - A+15
+   * - Wait for lane cycle 1
+     - 1
+     - A+16
+   * - Interpolation, horizontal blend then vertical blend into the reorder buffer
+     - 2
+     - A+18
+   * - Output register
+     - 1
+     - A+19
+   * - Total
+     - 19
+     -
+
+The first step loads at the accept edge itself, so the first beat is in the
+output register after edge A+19, a latency of 19 cycles for every query while
+``corr_ready`` stays high, and a sink that holds ``corr_ready`` high takes the beat
+at edge A+20. The first beat needs the dot products of columns 0 to 4 in rows 0
+and 1 of level 0, which are pixels 0 to 9 of the order, so it waits one cycle
+for lane cycle 1 after lane cycle 0 is reduced. The partial sums of a lane cycle
+leave the slice two cycles after its operands load.
+
+The limit of 24 cycles leaves five spare cycles. They are kept for stages that
+timing closure may add, in this order:
+
+1. a third broadcast stage, if a half-row copy cannot reach the farthest slice
+   copy within a cycle,
+2. a third return stage, for the same reason on the way back,
+3. a read data register between the macros and the alignment network, if the
+   macro read path does not close (see Timing),
+4. a third reduction stage.
+
+The fifth cycle is margin. A stage added ahead of the slice boundary register
+also lengthens the delay line in the query-vector buffer and raises the
+admission count below by one, because both follow from the cycles between the
+accept and lane cycle 0.
+
+Windows and lane cycles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface fixes the order of a query's 256 pixels and the pixels that lane
+m takes in lane cycle k. The bank scheduler reads the 32 windows of a query in
+that order, one window in a cycle while the lane buffer has room. The buffer
+holds 24 pixel slots in three parts of eight, and each window goes into the next
+part. Lane 0 steps five slots a lane cycle (one in lane cycle 51, which takes
+only pixel 255), and lane m takes the slot m places after lane 0.
+
+A window is fetched only into a part whose pixels are all taken by the edge of
+the fetch. The issue hold can stop the lanes for the next two edges while the
+window is read, so a part freed any later could still be needed. Five lanes
+empty a part in 1.6 lane cycles, and three parts keep them at full rate under
+that rule. The fetch also runs ahead into the next command as soon as it
+arrives, so that the next query's first window is in the buffer when its lane
+cycle 0 starts.
+
+A new command starts its lane cycles no earlier than the fourth edge after the
+slice samples it, which is when its first window can be in the buffer. An idle
+slice therefore starts lane cycle 0 at A+9.
+
+Admission
+~~~~~~~~~
+
+Every query must have the same latency, so a query never waits between its
+accept and its broadcast, and the intake has no skid entry. The intake admits
+each query just in time instead. It counts the lane cycles of accepted queries
+that the slices have not yet started, adding 52 at each accept and taking one
+away at each lane cycle. ``qry_ready`` is a register, loaded at each edge with
+
+.. code-block:: text
+
+   query_open and not accept and (count after this edge <= 9)
+
+where ``query_open`` is high in READY unless a LOAD takes effect in that cycle,
+and 9 is the number of cycles from an accept to its lane cycle 0. A query
+accepted at the next edge then starts its lane cycle 0 in the cycle after the
+running query's lane cycle 51. With ``qry_valid`` held high, query A is accepted
+at edge A and runs its lane cycles at edges A+9 to A+60, and the next query is
+accepted at A+52 and runs from A+61, which gives the 52 cycles a query of the
+throughput target.
+
+The intake learns when the slices start lane cycles from a copy of their
+schedule. It delays the command strobe and the issue hold through three
+registers, the same count that brings them into the slices' boundary registers,
+and applies the scheduler's rule to the delayed pair.
+
+Pending command
+~~~~~~~~~~~~~~~
+
+If the issue hold (below) stops the lanes after a query has been admitted, the
+running query's last lane cycle moves later, and the new command can reach the
+slices while the running query still has lane cycles to run. Each bank
+scheduler therefore holds one pending command (origins and buffer entry) and
+starts its lane cycle 0 in the cycle after the running query's lane cycle 51,
+so that lane cycles still follow without a gap.
+
+Because the count above includes the 52 lane cycles of a pending query,
+``qry_ready`` stays low until that query has started all but nine of them, so it
+is never high while an accepted query has not yet started. At most one command
+can then be pending, and a third query, which takes the buffer entry of the
+first, cannot be accepted while the first still needs its vector. Each slice
+asserts that a command never writes the entry of a query that is running or
+pending.
+
+Issue hold
+~~~~~~~~~~
+
+``corr_ready`` can stop the correlation link at any time, so the lanes must stop
+before the output FIFO overflows. The FIFO loads ``issue_hold``, a register, high
+while it holds 18 or more beats, the output register not counted. The threshold
+follows from the latency table:
+
+* a hold loaded at edge h reaches the slices' boundary registers at h+3 through
+  the two broadcast stages, and no lane cycle starts from edge h+4,
+* a lane cycle started at edge t completes its beats into the reorder buffer in
+  time for the FIFO at t+9, so the last one, started at h+3, completes at h+12,
+* one lane cycle can complete up to three beats, and the FIFO takes one beat an
+  edge, so the reorder buffer can send the last of them two edges later.
+
+Worked through the order of the walk, at most 14 beats enter the FIFO at edges
+h and later. Holding at 32 - 14 = 18 beats therefore never overflows the 32
+entries. When the hold falls at edge h, the lanes restart at h+4 and their next
+beat enters the FIFO at h+13, while 17 beats are still stored, so a sink that
+takes a beat every cycle sees no gap. The depth is the sum of the two needs, 14
+beats in flight and 13 cycles of restart, rounded up to 32 entries. The FIFO
+asserts that it never overflows or underflows.
+
+Memories
+--------
+
+Each slice has eight single-port ``fakeram_256x128`` macros (16.72 x 84.0 um,
+with all pins on one long edge on M4), each behind the ``cle_sram`` wrapper.
+Their Liberty view is typical only (218 ps from clock to read data, 50 ps setup
+and hold), so all timing figures on macro paths in this document are
+estimates.
+
+Banks 0 to 3 hold the even rows of each level and banks 4 to 7 the odd rows,
+and within a row the bank advances every two pixels. The interface gives the
+exact map and the base words. A bank holds 192, 48, 12 and 3 words of levels 0
+to 3, which is 255 of its 256 words.
+
+A window never conflicts. Its two rows differ in parity, so they lie in
+different halves of the banks. Within a row, its four pixels span two or three
+values of floor(x/2), which fall in different banks, and two pixels with the
+same value share one word, the even one in the low half. A window thus touches
+at most six banks and one word in each, at any alignment. The scheduler asserts
+this for each window.
+
+Pixels outside their level take no bank access. The scheduler clears the bank
+enable and marks the pixel outside, and the lane buffer gives zero to the lane
+that takes it. The lanes that carry no pixel in lane cycle 51 also get zero.
+The top saturates each origin to the range -8 to 64, so a footprint far outside
+the tile lies wholly outside it.
+
+The fill and the queries never share the banks, because queries run only in
+READY and the fill only in LOADING and POOLING, which DRAINING separates from
+READY. The fill itself makes one write and at most one read-back in a
+cycle, always in banks of different row parity.
+
+Lane count
+----------
+
+The number of dot-product lanes in a slice (L) sets the slice's size and the
+throughput. A query takes ceil(256 / L) cycles without bank conflicts, which is
+86, 64 and 52 cycles for three, four and five lanes.
+
+Four lanes were planned, and three to five are accepted after the trial
+synthesis. L is set to the count whose slice comes nearest 26,000 cells, and by
+that rule the design has five lanes. A walk in 2 x 2 groups would be
+conflict-free only for four lanes, so the scheduler fetches 2 x 4 windows into
+the lane buffer instead, which never conflict for any lane count. The ID
+register reports L.
+
+Tile control
+------------
+
+The tile states and the effect of LOAD in each are defined in the interface.
+Tile control sits at the centre of the south strip. It counts accepted beats
+and loads ``feat_ready`` from the next state, so ``feat_ready`` falls in the cycle
+after the 3,072nd beat. The capture registers under each slice load while
+``feat_ready`` is high, and ``fill_valid``, a registered copy of the accept,
+marks the beats that the slices take. ``fill_start`` marks the start of a fill,
+which resets the slices' pixel and pooling counters, so nothing of an aborted
+fill survives into the next.
+
+POOLING ends when ``fill_busy`` of all slices, taken through two registers, is
+low after the last word of level 3 is written. DRAINING ends when no accepted
+query has beats left to send. Tile control counts queries accepted and not yet
+sent, and a query accepted at the edge of the LOAD write still counts, so it is
+answered from the old tile.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Logic
+   * - ``clk``
+     - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - Everything but the AHB-Lite interface
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite interface, asynchronous to ``clk``
+
+The SDC clock names equal the port names. The modes are ``func`` and ``shift``.
+``scan_en`` is 0 by case analysis in ``func`` and 1 in ``shift``, where both
+clocks run at 10 ns. No ASAP7 scan flop has an asynchronous reset, so every
+register has a synchronous reset or none. Registers that hold only data (query
+vectors, origins, FIFO words, pipeline operands) have none. Nor do the slice's
+boundary registers, which copy pins that the top holds low in reset. Every other
+control register has one.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is asynchronous. It passes a two-flop synchronizer (``cle_sync``) into
+the ``clk`` domain, whose output resets the top's logic at the third edge after
+``rst_n`` falls. The same output reaches all slices through the two broadcast
+stages and the slice's boundary register, so all eight slices leave reset in the
+same cycle and stay in lockstep. The slices thus reset three cycles after the
+top. The top also stays in reset through an eight-stage shift register after the
+synchronizer releases, so that even a short pulse has cleared the slices'
+outputs, through their delayed reset, before the top samples them again. The
+slices leave reset six cycles before the top.
+
+The ``hclk`` side keeps a separate two-flop copy of ``rst_n``. While that copy
+shows reset, the AHB-Lite interface answers any access with a two-cycle ERROR
+without crossing, and it ends an access that is waiting with ERROR as soon as
+the copy shows reset.
+
+Fabric reset and the register crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hresetn`` is used directly as the synchronous reset of the ``hclk`` logic,
+because AMBA releases it synchronously to ``hclk``. It is timed like the other
+bus inputs, and an access in the first cycle after it rises is captured. A
+two-flop synchronizer here would lose that access behind an OKAY response.
+
+The registers live in the ``clk`` domain. An access crosses by a four-phase
+request and acknowledge, each through a two-flop synchronizer, with wait states
+on the bus until the synchronized acknowledge returns. The crossing's address,
+write data and write flag registers have no reset and load only in the cycle in
+which a request starts, so they are stable for as long as the core can sample
+them, and a fabric reset can never change them under an access. The core loads
+its read data register at the access and holds it until the next access, so the
+``hclk`` side takes it once it sees the acknowledge.
+
+After a fabric reset the interface waits 8 ``hclk`` cycles, and then for the
+synchronized acknowledge to be low, before it starts a request. A request that
+the reset abandoned is seen by the core for at most three more ``clk`` cycles,
+and its acknowledge falls within one cycle after that, about 3.6 ns after the
+reset edge. The synchronized copy follows within three ``hclk`` cycles (7.5 ns),
+so any acknowledge of an abandoned access has come and gone in about 11 ns,
+well inside the 20 ns of the wait.
+
+Clock gating
+------------
+
+Registers that load only on an enable (header, command, query vectors, origins,
+FIFO entries, reorder slots, lane operands, fill words) are clocked through
+``cle_clock_gate``, which holds one ``ICGx1_ASAP7_75t_R``. Each gate follows two
+rules. The reset is ORed into the enable, so that a register behind a disabled
+gate still sees its clock while reset is asserted. ``scan_en`` drives the test
+enable (SE), so that shift clocks every register.
+
+Scan
+----
+
+Every register is on a scan chain, and each chain keeps to one clock domain.
+ASAP7's scan flops (SDFH) have only an inverted output, so the chains invert. No
+chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+   * - 0 to 3
+     - ``clk``
+     - The top's ``clk`` registers, then ``u_slice_0`` to ``u_slice_7`` in series
+   * - 4
+     - ``hclk``
+     - The AHB-Lite interface
+
+Each slice holds four chains, one for each quarter of its width, stitched by
+location, with the chain's ``scan_in`` and ``scan_out`` pins on the north edge
+above its quarter. A hop from one slice to the next runs through the north
+strip. The hops cross the top's clock skew between neighbouring slices, so they
+are timed in shift mode at the FF corner and repaired like any hold path.
+Synchronous resets need no test control, because in shift each flop takes its
+scan input.
+
+Partitions and floorplan
+------------------------
+
+The slice is hardened once and placed eight times, all in R0, in one row with
+10 um channels between neighbours. Above ASAP7's M6 only M7 is left to the top,
+and M7 is vertical, so no top-level signal can run east to west over a slice.
+The top's logic therefore sits in the three regions that the slices leave free.
+
+Slice
+~~~~~
+
+The eight macros stand in four columns of two, A to D from west to east. Column
+c holds bank c in the north row and bank c+4 in the south row. Columns A and C
+are mirrored (MY) so that their pins face east, and columns B and D face west,
+so channel W between A and B and channel E between C and D each see the pins of
+four macros, and B and C stand back to back. The north row is also flipped top
+to bottom. Its read data pins then face the north band, and the address,
+control and clock pins of both rows meet in the middle of each channel, where
+the bank scheduler and one branch of the clock tree serve them.
+
+The channels hold the bank scheduler, the address and write data registers and
+the fill and pooling unit beside the macro pins, which keeps the pooling
+read-back short. The read data runs up the channels to the north band, which
+holds the alignment network, the lane buffer, the lanes, the query-vector
+buffer and the partial-sum registers next to the slice's north pins. The narrow south band
+holds the fill port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``qv_data``
+     - north
+     - Spread over the edge, bit b below query port bit 64s+b
+   * - ``bc_*``, ``ps_*``
+     - north
+     - Spread over the edge, between the ``qv_data`` pins
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - north
+     - Centre
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - north
+     - Above quarter k of the slice
+   * - ``fill_data``
+     - south
+     - Spread over the edge, bit b above feature port bit 64s+b
+   * - ``fill_start``, ``fill_valid``, ``fill_busy``
+     - south
+     - Centre
+
+Top level
+~~~~~~~~~
+
+* A north strip, 30 um deep, runs along the whole length. Its centre holds the
+  query intake, weight generation, the second return stage, the reduction, the
+  interpolator and the output FIFO. Along its length it holds the broadcast and
+  return pipelines and the clock spine.
+* A south strip, 8 um deep, holds the feature port buffers and capture
+  registers under each slice, and the tile control at the centre.
+* A west end, 20 um wide, holds the AHB-Lite interface with the core side of the
+  register file, the interrupt synchronizer and the scan port logic.
+
+The broadcast has one register for each half of the row in the middle of its
+half, and one above each slice, so no wire of the trip is longer than half the
+row within a cycle. The return trip has one register above each slice and one
+at the centre. The longest trips, to ``u_slice_0`` and ``u_slice_7``, are about
+650 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``clk``, ``rst_n``, ``qry_valid``, ``qry_ready``, ``qry_data[575:512]``
+     - north
+     - Centre
+   * - ``corr_valid``, ``corr_ready``, ``corr_data``, ``corr_last``
+     - north
+     - Centre
+   * - ``qry_data[64s+63:64s]``
+     - north
+     - Above ``u_slice_s``
+   * - ``feat_valid``, ``feat_ready``
+     - south
+     - Centre
+   * - ``feat_data[64s+63:64s]``
+     - south
+     - Below ``u_slice_s``
+   * - ``hclk``, ``hresetn``, ``ahb_*``, ``irq``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     -
+
+Outline
+~~~~~~~
+
+The slice's cells are estimated at about 4,700 um\ :sup:`2` after the clock tree
+and repair, and its macros take 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2`.
+Utilization is the cell area plus the macro area over the core area, measured on
+the routed A0 slice, and its target is 48%. The core is then
+(4,700 + 11,236) / 0.48 = 33,200 um\ :sup:`2`. Its height is the two macro rows
+(168 um) and the two bands, about 200 um, so it is about 166 um wide. The four
+columns take 66.9 um of that, which leaves two channels of about 47 um.
+
+The channels are sized by the area and not by the wiring. Their busiest
+section, at the middle, carries the south row's 256 read data bits, the 128
+write data bits and the addresses, about 400 wires against about 2,300 vertical
+tracks on M3 and M5.
+
+Eight slices of 166 um, seven channels of 10 um and the west end of 20 um make
+a core 1,418 um long, and the two strips add 38 um to the slice's 200. The
+whole is about 1,430 x 240 um, nearly six times as long as it is tall
+(1,418 / 240 = 5.9).
+
+The strips are sized as follows.
+
+* The north strip's busiest section, beside the centre, carries the returns of
+  four slices (4 x 96 wires), the broadcast (67 wires each way to the half-row
+  registers) and the scan hops, about 530 wires. 30 um gives about 1,090
+  horizontal tracks on M4 and M6, so the wires take half of them, and 110 rows
+  for the centre's logic.
+* The south strip needs one row of 64 capture registers under each slice and the
+  fill control wires. 8 um leaves room for the tile control at the centre.
+* The channels between slices hold no cells, since rows that narrow beside a
+  macro get no tap cells. 10 um carries the few north-south wires between the
+  strips at the centre and keeps clear of each slice's edge straps, inside the
+  limit of 12 um.
+
+At RTL freeze the slice outline is recomputed from the measured cell area and
+becomes a goal on the die area of both levels. The slice's floorplan settings
+already derive it in the same way from the synthesized netlist.
+
+Power grid
+----------
+
+The slice has M1 and M2 follow-pin rails, M5 vertical straps and M6 horizontal
+straps, and its supply pins are its M6 straps. A macro grid joins the macros'
+M4 rails to the M5 straps that cross them. The top adds M7 straps over the
+slices, joined to the slices' M6 pins, and a local grid in the strips. The
+top's supply pins are its M7 straps, where the chip's grid lands.
+
+The static IR-drop limit of 3% of the supply (21 mV of the nominal 0.7 V) is
+shared between the levels, because their drops add. The slice takes 1.0%
+(7 mV) from its M6 pins to its cells, and the top takes 2.0% (14 mV) from its M7
+pins to the slice pins and to the cells in the strips. The top takes the larger
+share because its straps are the longer ones and carry the current of the
+slices below them as well as that of the strips. Each macro counts 3 mW, its
+power when read every cycle, although a query reads at most four of a slice's
+eight banks in a cycle. That is 24 mW a slice from the macros alone (about
+34 mA at 0.7 V), and 192 mW for the block.
+
+Timing
+------
+
+Corners and margins
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - Setup corner
+     - SS, 0.63 V, 100 C
+     - SS, 0.63 V, 100 C
+   * - Hold corners
+     - SS and FF
+     - SS and FF
+   * - Setup uncertainty
+     - 27 ps
+     - 27 ps
+   * - Hold uncertainty
+     - 6 ps
+     - 10 ps
+   * - On-chip variation, cells and nets
+     - 5%
+     - 5%
+   * - Maximum transition
+     - 160 ps
+     - 120 ps
+   * - SLVT cells, each level
+     - at most 25%
+     - at most 25%
+   * - Hold buffers, share of cell area
+     - under 10% in a slice, 8% at the top
+     - under 10% in a slice, 8% at the top
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input and output delay
+     - Left inside at SS
+   * - Update network, north
+     - ``qry_*``, ``corr_*``
+     - 360 ps
+     - 522 ps
+   * - Feature fill, south
+     - ``feat_*``
+     - 410 ps
+     - 472 ps
+   * - AHB-Lite, west
+     - ``ahb_*``, ``irq``, ``hresetn``
+     - 1.25 ns
+     - 1.22 ns
+   * - Scan, and every port in shift
+     - ``scan_*``
+     - 30% of the period
+     - 
+
+The time left inside is the period less the budget and the setup uncertainty.
+Budgets count from the mean clock arrival at the port registers, and the minimum
+delays are zero. All inputs are driven by ``BUFx2_ASAP7_75t_R`` and all outputs
+carry 10 fF. ``rst_n`` is asynchronous and enters only synchronizers, so it is
+bounded to one ``clk`` period with no hold check.
+
+The paths between ``clk`` and ``hclk`` are the request and acknowledge into their
+synchronizers, the interrupt into its synchronizer, and the address, data,
+write flag and read data, which the handshake holds stable while they are used.
+Each direction is bounded by the period of the capturing clock, with no hold
+check. Each such word is stable for at least two capturing-clock edges before
+the synchronized handshake uses it, so one period leaves a cycle of margin.
+
+The slice's port budgets are derived from the worst of its eight
+placements, so that one master closes in all of them. The longest outside
+trips are ``fill_start`` and ``fill_valid`` from the tile control to
+``u_slice_0`` and ``u_slice_7``, and ``fill_busy`` back, about 650 um. With the
+top register's clock-to-output and 45 ps of port-register skew they take about
+500 ps at SS, so 60% of the period is given to the outside of each slice port,
+and 337 ps is left inside.
+
+Macro paths
+~~~~~~~~~~~
+
+The SDC derates the macros' typical view by the standard cells' corner
+ratios rather than by 10% alone. At the slow corner the late derate is the
+largest median SS-to-TT delay ratio of the kit's cell families (1.44) with the
+5% OCV on top, 1.52. At the fast corner the early derate is the smallest
+FF-to-TT ratio (0.73) less 5%, 0.69. A script measures both ratios from the
+kit's Liberty and checks the constraints against them.
+
+With that derate the read takes an estimated 218 x 1.52 = 331 ps at SS, which
+leaves about 551 ps of the cycle for the wire up the channel, the alignment
+network and the setup of the lane buffer's slots. This is the hardest path in the
+slice. The macros' 50 ps input hold is met mainly by clocking each macro a
+little earlier than the registers that drive it, from a separate clock buffer
+tapped higher up the tree. The advance is sized so that every macro input meets
+hold with 10 ps of uncertainty without a hold buffer, and it lengthens the read
+path's cycle by the same amount while shortening the address and write paths,
+which have slack to spare. The read time and the advance are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The top's clock is a balanced spine along the north strip, driven from the
+``clk`` pin at the centre, with one tap for each slice and each strip region.
+Every register on a port path, in a strip or inside a slice at its edge, must
+lie within 5% of the period (45 ps) of the mean clock arrival at every corner,
+so the spine's taps to the slices lead those to the strips by the slices'
+insertion delay. Clock trees at both levels are built to a 120 ps transition at
+SS.
+
+B0 stepping
+-----------
+
+B0 tightens the hold uncertainty to 10 ps and the maximum transition to 120 ps.
+It is an ECO on A0's routed slice and top. Function, floorplan, pins, macros
+and clock tree are frozen, no flop is added, and at most 3% of each level's
+instances may be added, resized, swapped or moved. That is about 780 instances
+in a slice (3% of 26,000) and 540 at the top (3% of 18,000). One slice master
+serves all eight placements, so its fixes must hold in each context, and setup
+must stay met. B0 has a separate sign-off configuration for each level with the
+same limits and a frozen table.
+
+What the ECO cannot reach within those budgets is built into A0:
+
+* The clock trees are built to 120 ps in A0, because they are frozen in B0. An
+  ``ICGx1`` that drives 16 flops already gives 147 ps at SS.
+* The repeaters on the top's long broadcast and return nets are spaced for
+  120 ps. The return nets alone are 96 wires a slice over 2,816 um of trips in
+  all, and spaced for 160 ps they would leave between 768 and 1,344 segments
+  between 120 and 160 ps, more than the top's whole budget.
+* The macros' clock advance is sized for 10 ps of hold uncertainty. The 1,104
+  macro inputs of a slice would otherwise sit near zero hold slack, and 4 ps
+  more uncertainty would need about one fix for each, against a budget of 780.
+
+The rest of B0 is hold and slew repair by the ECO scripts. A trial of B0's
+constraints on the first routed A0 databases counts the violations at each level
+against these budgets. B0's cells raise the slice's utilization by about a
+quarter of a point (780 small buffers of about 0.1 um\ :sup:`2` on 33,200
+um\ :sup:`2`), and the change is reported with B0.
