@@ -128,6 +128,16 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$fabric -max [expr {0.30 * $hclk_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 
+# Scan enable in the layout flow
+# In merged mode scan_en is left free at the functional clocks, so that shift
+# paths get hold repair. It changes only while the clocks run at the 10 ns
+# shift period, and crosses the whole die to the slices, so give its paths
+# eleven core cycles for setup and keep the hold check at the launch edge.
+if {$sdc_mode eq "merged"} {
+    set_multicycle_path -setup 11 -from [get_ports scan_en]
+    set_multicycle_path -hold 10 -from [get_ports scan_en]
+}
+
 # Core reset
 # rst_n is asynchronous and enters only the two-flop synchronizers of each
 # clock domain. Bound it to one core period and leave hold unchecked.
