@@ -1,0 +1,234 @@
+# Ongole-CLE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CORES ?= 4
+EARLY_OUT ?= build/signoff
+
+# Sources, as the design files list them
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call json_files,designs/cle_slice.json)
+TOP_RTL := $(call json_files,design.json)
+
+.PHONY: all synth synth-slice synth-top early early-slice early-top validate signoff-bench check-derate
+
+all: synth
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Synthesis
+synth: synth-slice synth-top
+synth-slice: build/synth/cle_slice/synth.v
+synth-top: build/synth/ongole_cle/synth.v
+
+# Constraints on the synthesized netlists
+early: early-slice early-top
+
+early-slice: build/synth/cle_slice/synth.v
+	signoff run signoff/cle_slice.toml -j $(SIGNOFF_CORES) --out $(EARLY_OUT)/cle_slice.early --early $<
+
+early-top: build/synth/ongole_cle/synth.v
+	signoff run signoff/ongole_cle.toml -j $(SIGNOFF_CORES) --out $(EARLY_OUT)/ongole_cle.early --early $<
+
+# Configurations and testbench
+validate:
+	signoff validate signoff/cle_slice.toml
+	signoff validate signoff/ongole_cle.toml
+
+signoff-bench:
+	signoff run signoff/ongole_cle.toml -j $(SIGNOFF_CORES) --only lock,design,bench
+
+# Memory derates in the constraints against the kit's corners
+check-derate:
+	tclsh scripts/macro_derate.tcl -check constraints/cle_slice.sdc constraints/ongole_cle.sdc
+
+# Project checks
+# Each check reads one level's results from the flow's build folder, which
+# FLOW_BUILD moves, and writes its own under CHECK_DIR.
+LEVEL ?= cle_slice
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 4
+LAYOUT_SESSION = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS)
+PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: checks check-flow-logs check-floorplan check-targets check-reset check-scan equiv-slice \
+	early-slice-placed check-cases case-flow-logs case-floorplan case-scan case-reset case-targets case-equiv ci
+
+checks: check-reset check-flow-logs check-floorplan check-scan equiv-slice
+
+# Placement logs: unconstrained endpoints, constraints that match nothing,
+# placement and supply faults
+check-flow-logs:
+	tclsh scripts/check_flow_logs.tcl $(FLOW_BUILD)/$(LEVEL)/logs/asap7/$(LEVEL)/base $(PLACE_STAGES)
+
+# Floorplan and scan targets of a placed level
+FLOORPLAN_DESIGN ?= $(call FLOW_RESULTS,$(LEVEL))/3_place.odb
+FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.mk
+FLOORPLAN_LOG ?= $(CHECK_DIR)/floorplan/$(LEVEL).log
+check-floorplan:
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
+	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(FLOORPLAN_DESIGN) CHECK_CONFIG=$(FLOORPLAN_CONFIG) \
+	$(LAYOUT_SESSION) scripts/check_floorplan.tcl 2>&1 | tee $(FLOORPLAN_LOG)
+	@grep -q '^FLOORPLAN CHECK PASS' $(FLOORPLAN_LOG)
+
+# Targets of a finished level that sign-off does not measure
+TARGETS_DESIGN ?= $(call FLOW_RESULTS,$(LEVEL))/6_final.odb
+TARGETS_LOG ?= $(CHECK_DIR)/targets/$(LEVEL).log
+check-targets:
+	@mkdir -p $(dir $(TARGETS_LOG))
+	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(TARGETS_DESIGN) $(LAYOUT_SESSION) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG)
+	@grep -q '^TARGETS CHECK PASS' $(TARGETS_LOG)
+
+# Four-state reset of the RTL top
+RESET_RTL ?= $(TOP_RTL)
+RESET_DIR ?= $(CHECK_DIR)/reset
+check-reset:
+	@mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RESET_RTL) model/fakeram_256x128.sv $(filter %SEQ_RVT_TT_220101.v,$(ASAP7_MODELS)) \
+		scripts/reset_tb.sv > $(RESET_DIR)/files.f
+	$(call simulate,cle_reset_tb,$(RESET_DIR)/files.f,$(RESET_DIR)/sim.log,,RESET CHECK PASS)
+
+# Scan shift through every chain of a placed level
+CELL_MODELS = $(CHECK_DIR)/models/asap7_cells.v
+SCAN_DESIGN ?= $(call FLOW_RESULTS,$(LEVEL))/3_place.odb
+SCAN_DIR ?= $(CHECK_DIR)/scan/$(LEVEL)
+SLICE_SCAN_DESIGN ?= $(call FLOW_RESULTS,cle_slice)/3_place.odb
+SCAN_TOP_OPTIONS = $(if $(filter ongole_cle,$(LEVEL)),$(call sim_define,DUT=ongole_cle) $(call sim_define,FABRIC_CLOCK))
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	tclsh scripts/cell_models.tcl $@ $(ASAP7_MODELS)
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+ifeq ($(LEVEL),ongole_cle)
+	NETLIST_DESIGN=$(SLICE_SCAN_DESIGN) NETLIST_OUTPUT=$(SCAN_DIR)/slice/netlist.v \
+	NETLIST_CHAINS=$(SCAN_DIR)/slice/chains.txt $(LAYOUT_SESSION) scripts/write_netlist.tcl
+	NETLIST_DESIGN=$(SCAN_DESIGN) NETLIST_OUTPUT=$(SCAN_DIR)/netlist.v NETLIST_CHAINS=$(SCAN_DIR)/chains.txt \
+	NETLIST_BLOCK_CHAINS=$(SCAN_DIR)/slice/chains.txt $(LAYOUT_SESSION) scripts/write_netlist.tcl
+	printf '%s\n' $(CELL_MODELS) model/fakeram_256x128.sv $(SCAN_DIR)/slice/netlist.v $(SCAN_DIR)/netlist.v \
+		scripts/scan_tb.sv > $(SCAN_DIR)/files.f
+else
+	NETLIST_DESIGN=$(SCAN_DESIGN) NETLIST_OUTPUT=$(SCAN_DIR)/netlist.v NETLIST_CHAINS=$(SCAN_DIR)/chains.txt \
+	$(LAYOUT_SESSION) scripts/write_netlist.tcl
+	printf '%s\n' $(CELL_MODELS) model/fakeram_256x128.sv $(SCAN_DIR)/netlist.v scripts/scan_tb.sv > $(SCAN_DIR)/files.f
+endif
+	$(call simulate,cle_scan_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log,$(SIM_NETLIST) \
+		$(call sim_include,$(SCAN_DIR)) $(SCAN_TOP_OPTIONS),SCAN CHECK PASS)
+
+# Equivalence of the placed slice, after scan and repair, with its RTL
+EQUIV_DESIGN ?= $(call FLOW_RESULTS,cle_slice)/3_place.odb
+EQUIV_DIR ?= $(CHECK_DIR)/equiv/cle_slice
+equiv-slice:
+	rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	NETLIST_DESIGN=$(EQUIV_DESIGN) NETLIST_OUTPUT=$(EQUIV_DIR)/in/netlist.v NETLIST_REMOVE_PORTS='scan_out*' \
+	$(LAYOUT_SESSION) scripts/write_netlist.tcl
+	$(call equivalence,cle_slice,$(SLICE_RTL),$(EQUIV_DIR),clk,on)
+
+# Constraints and taps of the placed slice
+early-slice-placed:
+	signoff run signoff/cle_slice.toml -j $(SIGNOFF_CORES) --out $(EARLY_OUT)/cle_slice.early \
+		--early $(call FLOW_RESULTS,cle_slice)/3_place.def
+
+# Bad inputs, on which each check must fail for the stated reason
+CASE_DIR ?= $(CHECK_DIR)/cases
+CASE_SOURCE ?= $(call FLOW_RESULTS,cle_slice)/3_place.odb
+CASE_MAKE = $(MAKE) --no-print-directory
+
+# $(call expect_failure,CASE,COMMAND,REASON)
+define expect_failure
+	@echo "case $(1): expecting a failure"
+	@if $(2) > $(CASE_DIR)/$(1).log 2>&1; then tail -20 $(CASE_DIR)/$(1).log; \
+	  echo "CASE FAIL: $(1) passed a bad input"; exit 1; fi
+	@grep -E '$(3)' $(CASE_DIR)/$(1).log || { tail -20 $(CASE_DIR)/$(1).log; \
+	  echo "CASE FAIL: $(1) failed for another reason"; exit 1; }
+	@echo "CASE PASS: $(1)"
+endef
+
+# $(call case_layout,CASE): the placed slice as the case script leaves it
+define case_layout
+	@mkdir -p $(CASE_DIR)
+	@echo "case $(1): writing the layout from $(CASE_SOURCE)"
+	@CASE_INPUT=$(CASE_SOURCE) CASE_OUTPUT=$(CASE_DIR)/$(1).def $(LAYOUT_SESSION) tests/cases/$(1).tcl \
+		> $(CASE_DIR)/$(1).make.log 2>&1 || { cat $(CASE_DIR)/$(1).make.log; exit 1; }
+endef
+
+check-cases: case-flow-logs case-floorplan case-scan case-reset case-targets case-equiv
+
+case-flow-logs:
+	@mkdir -p $(CASE_DIR)
+	cat $(SLICE_SDC) tests/cases/unmatched_constraint.sdc > $(CASE_DIR)/unmatched_constraint.sdc
+	$(CASE_MAKE) floorplan-slice FLOW_BUILD=$(abspath $(CASE_DIR))/flow FLOW_CORES=$(CHECK_THREADS) \
+		SLICE_SDC=$(abspath $(CASE_DIR))/unmatched_constraint.sdc > $(CASE_DIR)/unmatched_constraint.make.log 2>&1
+	$(call expect_failure,unmatched_constraint,tclsh scripts/check_flow_logs.tcl \
+		$(CASE_DIR)/flow/cle_slice/logs/asap7/cle_slice/base 1_synth 2_1_floorplan,unmatched: .*not found)
+	@grep -E 'unconstrained: ' $(CASE_DIR)/unmatched_constraint.log
+
+case-floorplan:
+	$(call case_layout,flipped_bank)
+	$(call expect_failure,flipped_bank,$(CASE_MAKE) check-floorplan LEVEL=cle_slice \
+		FLOORPLAN_DESIGN=$(CASE_DIR)/flipped_bank.def FLOORPLAN_LOG=$(CASE_DIR)/flipped_bank.check.log,bank_columns FAIL)
+	$(call expect_failure,slice_top_layer,$(CASE_MAKE) check-floorplan LEVEL=cle_slice FLOORPLAN_DESIGN=$(CASE_SOURCE) \
+		FLOORPLAN_CONFIG=tests/cases/slice_top_layer.mk FLOORPLAN_LOG=$(CASE_DIR)/slice_top_layer.check.log,routing_layers FAIL)
+
+case-scan: $(CELL_MODELS)
+	$(call case_layout,scan_cut_chain)
+	$(call expect_failure,scan_cut_chain,$(CASE_MAKE) check-scan LEVEL=cle_slice \
+		SCAN_DESIGN=$(CASE_DIR)/scan_cut_chain.def SCAN_DIR=$(CASE_DIR)/scan_cut_chain,chain [0-9]+ has 0 scan stops)
+	$(call case_layout,scan_enable_tied)
+	$(call expect_failure,scan_enable_tied,$(CASE_MAKE) check-scan LEVEL=cle_slice \
+		SCAN_DESIGN=$(CASE_DIR)/scan_enable_tied.def SCAN_DIR=$(CASE_DIR)/scan_enable_tied,SCAN CHECK FAIL)
+
+case-reset:
+	@mkdir -p $(CASE_DIR)/reset_hreadyout
+	sed -f tests/cases/reset_hreadyout.sed rtl/cle_ahb_if.sv > $(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv
+	@if cmp -s rtl/cle_ahb_if.sv $(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv; then \
+	  echo "CASE FAIL: reset_hreadyout no longer changes the RTL"; exit 1; fi
+	$(call expect_failure,reset_hreadyout,$(CASE_MAKE) check-reset RESET_DIR=$(CASE_DIR)/reset_hreadyout \
+		RESET_RTL="$(patsubst rtl/cle_ahb_if.sv,$(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv,$(TOP_RTL))",RESET CHECK FAIL)
+
+case-equiv:
+	$(call case_layout,equiv_inverted_output)
+	$(call expect_failure,equiv_inverted_output,$(CASE_MAKE) equiv-slice \
+		EQUIV_DESIGN=$(CASE_DIR)/equiv_inverted_output.def EQUIV_DIR=$(CASE_DIR)/equiv_inverted_output,Verdict: NOT-EQUIVALENT)
+
+case-targets:
+	$(call case_layout,slvt_swap)
+	$(call expect_failure,slvt_swap,$(CASE_MAKE) check-targets LEVEL=cle_slice TARGETS_DESIGN=$(CASE_DIR)/slvt_swap.def \
+		TARGETS_LOG=$(CASE_DIR)/slvt_swap.check.log,slvt_share FAIL)
+
+# Continuous integration: the testbench, both levels' synthesis, the slice
+# placed in a build folder of its own, and the checks on it. Add mutants to
+# CI_SIGNOFF_ONLY once the testbench passes.
+CI_BUILD ?= build/ci
+CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SETTINGS = FLOW_BUILD=$(abspath $(CI_BUILD))/flow FLOW_CORES=$(CHECK_THREADS) CHECK_DIR=$(CI_BUILD)/checks \
+	EARLY_OUT=$(CI_BUILD)/signoff
+CI_STEPS = ci-bench check-reset synth-slice synth-top place-slice check-flow-logs check-floorplan check-scan \
+	check-cases early-slice-placed early-top equiv-slice
+
+.PHONY: ci-bench
+ci-bench:
+	signoff run signoff/ongole_cle.toml -j $(SIGNOFF_CORES) --out $(CI_BUILD)/signoff/bench --only $(CI_SIGNOFF_ONLY)
+
+# Every step runs, so that one failure does not hide the others
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step LEVEL=cle_slice $(CI_SETTINGS); then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

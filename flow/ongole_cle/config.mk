@@ -1,0 +1,68 @@
+# Top flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = ongole_cle
+export DESIGN_NICKNAME = ongole_cle
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_SCRIPTS := $(abspath $(TOP_FLOW_DIR)/../scripts)
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ongole_cle/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/ongole_cle.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SDC_MODE = merged
+
+# Libraries: slow and fast corners, with the slice's view of each
+export SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/cle_slice/results/asap7/cle_slice/base
+export ASAP7_USE_VT ?= RVT LVT
+# Steps that read a single corner take the slow one
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/cle_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/cle_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/cle_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/cle_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# Floorplan
+# Eight slices of 167.616 x 200.34 um in one row with channels of 10.368 um,
+# a pitch of 177.984 um. The west end, which holds the AHB-Lite interface and
+# the scan ports, takes 20.736 um from the die edge to the first slice, and a
+# channel's width is left east of the last one, so the core runs from 1.08 to
+# 20.736 + 7 x 177.984 + 167.616 + 10.368 = 1,444.608 um. The south strip
+# spans 1.08 to 8.64 um under the slices, and the north strip the rows above
+# them up to the 881st, 208.98 to 238.95 um. The synthesized netlist has
+# 19,846 cells of 3,264 um2 and 6,263 flops; with the scan flops (457 um2)
+# and 35% for placement, the tree and repair, its 5,020 um2 fill about 7% of
+# the rows, which are sized by the slices and the planned strip depths, not
+# by the logic.
+export DIE_AREA = 0 0 1445.688 240.03
+export CORE_AREA = 1.08 1.08 1444.608 238.95
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = clk {0 1 2 3} hclk {4}
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lift_fences.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/write_def.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Keep 4 ps of hold in hand for the 10 ps hold uncertainty of the next revision
+export HOLD_SLACK_MARGIN = 4
