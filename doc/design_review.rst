@@ -27,7 +27,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - No skid entry. ``qry_ready`` is a register raised only when as many lane
        cycles of the running query are left as there are cycles from an accept
        to its first lane cycle, and cleared on the accept, so every query has
-       the same latency of 19 cycles. The command carries the buffer entry.
+       the same latency of 23 cycles. The command carries the buffer entry.
      - workload, gaps, RTL assertion on the entry written
      - test planned
    * - DR-2
@@ -108,7 +108,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        than the output FIFO holds.
      - lesser
      - The hold compares the stored beats with the 14 that lane cycles already
-       started can still deliver, and holds at 18 of 32.
+       started can still deliver, and holds at 15 of 32.
      - gaps (long and random ``corr_ready`` stalls), FIFO overflow assertion
      - test planned
    * - DR-10

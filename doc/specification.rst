@@ -192,44 +192,52 @@ edge column gives the edge at which the step's last register loads.
    * - Dot-product lane, two stages, the second being the ``ps_data`` register
      - 2
      - A+11
-   * - Return trip, above the slice then at the centre
+   * - Capture in the north strip above each slice
+     - 1
+     - A+12
+   * - Reduction tree, pairs of slices, then pairs of pairs
      - 2
-     - A+13
-   * - Reduction, half sums then total and scale
-     - 2
+     - A+14
+   * - Trip to the centre, a register with no logic ahead of it
+     - 1
      - A+15
-   * - Wait for lane cycle 1
+   * - Final sum and scale by 1/8
      - 1
      - A+16
-   * - Interpolation, horizontal blend then vertical blend into the reorder buffer
+   * - Interpolation, horizontal blend then vertical blend
      - 2
      - A+18
-   * - Output register
+   * - Reorder buffer, into stream order
      - 1
      - A+19
+   * - Beat register in front of the FIFO, after a wait of one cycle
+     - 2
+     - A+21
+   * - FIFO and output register
+     - 2
+     - A+23
    * - Total
-     - 19
+     - 23
      -
 
 The first step loads at the accept edge itself, so the first beat is in the
-output register after edge A+19, a latency of 19 cycles for every query while
-``corr_ready`` stays high, and a sink that holds ``corr_ready`` high takes the beat
-at edge A+20. The first beat needs the dot products of columns 0 to 4 in rows 0
-and 1 of level 0, which are pixels 0 to 9 of the order, so it waits one cycle
-for lane cycle 1 after lane cycle 0 is reduced. The partial sums of a lane cycle
-leave the slice two cycles after its operands load.
+output register after edge A+23, a latency of 23 cycles for every query while
+``corr_ready`` stays high, and a sink that holds ``corr_ready`` high takes the
+beat at edge A+24. The testbench counts the loading edge and reports 23. The
+first beat needs the dot products of columns 0 to 4 in rows 0 and 1 of level 0,
+which are pixels 0 to 9 of the order, so it needs lane cycles 0 and 1.
 
-The limit of 24 cycles leaves five spare cycles. They are kept for stages that
-timing closure may add, in this order:
+The register at the centre was added because the final adder fills its own
+cycle and cannot also take the 350 um trip from the pair sums. The first beat of
+every query waits one cycle in front of the beat register. Without that wait, a
+query that follows another in a stream would come out one cycle later than one
+that starts on an idle engine, because the previous query's last beats are
+still leaving, and the latency would not be fixed.
 
-1. a third broadcast stage, if a half-row copy cannot reach the farthest slice
-   copy within a cycle,
-2. a third return stage, for the same reason on the way back,
-3. a read data register between the macros and the alignment network, if the
-   macro read path does not close (see Timing),
-4. a third reduction stage.
+The limit of 24 cycles leaves one spare cycle. If the pair sums do not close
+after placement, a register where each pair sum arrives takes it.
 
-The fifth cycle is margin. A stage added ahead of the slice boundary register
+A stage added ahead of the slice boundary register
 also lengthens the delay line in the query-vector buffer and raises the
 admission count below by one, because both follow from the cycles between the
 accept and lane cycle 0.
@@ -305,23 +313,22 @@ Issue hold
 
 ``corr_ready`` can stop the correlation link at any time, so the lanes must stop
 before the output FIFO overflows. The FIFO loads ``issue_hold``, a register, high
-while it holds 18 or more beats, the output register not counted. The threshold
-follows from the latency table:
+while it holds 15 or more beats. The threshold follows from the latency table:
 
-* a hold loaded at edge h reaches the slices' boundary registers at h+3 through
-  the two broadcast stages, and no lane cycle starts from edge h+4,
-* a lane cycle started at edge t completes its beats into the reorder buffer in
-  time for the FIFO at t+9, so the last one, started at h+3, completes at h+12,
-* one lane cycle can complete up to three beats, and the FIFO takes one beat an
-  edge, so the reorder buffer can send the last of them two edges later.
+* a hold loaded at edge h reflects the count after edge h-1, reaches the
+  slices' boundary registers through the two broadcast stages, and no lane
+  cycle starts from edge h+4,
+* the last lane cycle, started at h+3, writes the reorder buffer at h+13, and
+  its beats leave in order by h+17.
 
-Worked through the order of the walk, at most 14 beats enter the FIFO at edges
-h and later. Holding at 32 - 14 = 18 beats therefore never overflows the 32
-entries. When the hold falls at edge h, the lanes restart at h+4 and their next
-beat enters the FIFO at h+13, while 17 beats are still stored, so a sink that
-takes a beat every cycle sees no gap. The depth is the sum of the two needs, 14
-beats in flight and 13 cycles of restart, rounded up to 32 entries. The FIFO
-asserts that it never overflows or underflows.
+Counted over the order of the walk, at most 17 beats enter the FIFO at edges h
+to h+17, so holding at 32 - 17 = 15 beats never overflows the 32 entries. A
+cycle model of the pipeline over 1,500 random sinks peaked at exactly 32, and
+simulation with thresholds of 16 and 17 overflowed, so 15 is the largest safe
+value. When the hold falls, the lanes restart at h+4 and their beats arrive
+about 15 cycles later, so a sink that takes a beat in every cycle can see a gap
+of a cycle or two after a long stall. The FIFO asserts that it never overflows
+or underflows.
 
 Memories
 --------
