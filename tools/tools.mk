@@ -28,6 +28,9 @@ endef
 build/synth/cle_slice/synth.v: tools/synth.tcl constraints/cle_slice.sdc designs/cle_slice.json $(SLICE_RTL)
 	$(call synthesize,cle_slice,constraints/cle_slice.sdc,$(SLICE_RTL),,$(FAKERAM_LIB),$(FAKERAM_LEF))
 
+# The top aims at 88% of the period: its adders and blend logic then leave
+# room for the wires across the long die that placement adds
+build/synth/ongole_cle/synth.v: SYNTH_FIGURES += aim 0.88
 build/synth/ongole_cle/synth.v: tools/synth.tcl constraints/ongole_cle.sdc design.json $(TOP_RTL)
 	$(call synthesize,ongole_cle,constraints/ongole_cle.sdc,$(TOP_RTL),cle_slice,,)
 
