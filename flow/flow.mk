@@ -118,9 +118,9 @@ SLICE_VIEW_FILES = $(addprefix $(SLICE_RESULTS)/,cle_slice.lef cle_slice_slow.li
 TOP_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS)
 TOP_FLOORPLAN = $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS) \
 	$(addprefix $(FLOW_DIR)/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl)
-TOP_CTS_SCRIPTS = $(CTS_SCRIPTS) $(addprefix $(FLOW_DIR)/scripts/,top_pre_cts.tcl top_clock_spine.tcl top_post_cts.tcl)
-TOP_GRT_SCRIPTS = $(GRT_SCRIPTS) $(addprefix $(FLOW_DIR)/scripts/,top_pre_grt.tcl)
-TOP_FINAL_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,top_final_report.tcl)
+TOP_CTS_SCRIPTS = $(CTS_SCRIPTS)
+TOP_GRT_SCRIPTS = $(GRT_SCRIPTS)
+TOP_FINAL_SCRIPTS =
 
 .PHONY: import-top floorplan-top place-top cts-top grt-top route-top final-top gds-top image-top image-top-final
 import-top:
@@ -159,3 +159,11 @@ image-top-final: final-top
 	IMAGE_DEF=$(call FLOW_RESULTS,ongole_cle)/6_final.def IMAGE_LEFS=$(call FLOW_RESULTS,ongole_cle)/3_place.lefs \
 	IMAGE_FILE=$(FLOW_BUILD)/ongole_cle_final_small.png IMAGE_WIDTH=1200 IMAGE_NETS=0 QT_QPA_PLATFORM=offscreen \
 	$(FLOW_VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/scripts/save_image.tcl
+
+# Paths of one stage of a level, for reading between runs:
+# make report-stage LEVEL=ongole_cle STAGE=3_place
+STAGE ?= 3_place
+.PHONY: report-stage
+report-stage:
+	$(call flow_make,$(LEVEL),do-report-stage REPORT_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl \
+	REPORT_SOURCE=$(STAGE) $(if $(filter ongole_cle,$(LEVEL)),$(TOP_SETTINGS),$(SLICE_SETTINGS)))

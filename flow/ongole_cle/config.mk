@@ -22,6 +22,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/cle_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/cle_slice_slow.lib
+# The routed slice's layout, merged into the top's GDS for its eight instances
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/cle_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/cle_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
@@ -61,6 +63,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/write_def.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Bound the skew: the tree builder would otherwise spend up to a tenth of the
+# period as skew, which the clock gates' early branches turn against the
+# paths between the top's registers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 30
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -156,8 +156,8 @@ proc order_in_strips {block flops chains band} {
 # fall into groups across that way where gaps wider than 20 um part them, such
 # as the strips beside a row of blocks, and each group gets chains in
 # proportion to its flops, so that no chain crosses a gap more than once.
-# Within a group, each chain takes a band across the way and runs its flops
-# in short steps along it, alternating across.
+# Within a group, every chain runs the whole way in short steps along it,
+# taking its share of each step's flops across the way.
 proc order_along {flops chains head tail band} {
   lassign $head head_x head_y
   set dx [expr {double([lindex $tail 0] - $head_x)}]
@@ -222,39 +222,37 @@ proc order_along {flops chains head tail band} {
     incr remaining -[llength $group]
   }
 
+  # Each chain of a group runs the group's whole length, so that every chain
+  # ends beside the scan_out pins: the flops of each step along the way are
+  # shared out across it, the first part to the group's first chain
   set orders {}
   set chain_index 0
   foreach group $groups share $shares {
-    for {set part 0} {$part < $share} {incr part} {
-      set members [lrange $group [expr {$part * [llength $group] / $share}] \
-        [expr {($part + 1) * [llength $group] / $share - 1}]]
-      set stepped {}
-      foreach entry $members {
-        lassign $entry across along inst
-        lappend stepped [list [expr {int(floor($along / $band))}] $across $inst]
-      }
-      set stepped [lsort -integer -index 0 $stepped]
-      set ordered {}
-      set row {}
-      set current ""
-      set flip 0
-      foreach entry [concat $stepped [list {end 0 {}}]] {
-        lassign $entry key across inst
-        if {$key ne $current && $row ne ""} {
-          foreach item [lsort -real -index 0 [expr {$flip ? "-decreasing" : "-increasing"}] $row] {
-            lappend ordered [lindex $item 1]
-          }
-          set row {}
-          set flip [expr {!$flip}]
-        }
-        set current $key
-        if {$inst ne ""} {
-          lappend row [list $across $inst]
-        }
-      }
-      dict set orders [lindex $chains $chain_index] $ordered
-      incr chain_index
+    set steps {}
+    foreach entry $group {
+      lassign $entry across along inst
+      dict lappend steps [expr {int(floor($along / $band))}] [list $across $inst]
     }
+    set group_chains [lrange $chains $chain_index [expr {$chain_index + $share - 1}]]
+    foreach chain $group_chains {
+      dict set orders $chain {}
+    }
+    set flip 0
+    foreach step [lsort -integer [dict keys $steps]] {
+      set members [lsort -real -index 0 [dict get $steps $step]]
+      set count [llength $members]
+      for {set part 0} {$part < $share} {incr part} {
+        set run [lrange $members [expr {$part * $count / $share}] \
+          [expr {($part + 1) * $count / $share - 1}]]
+        if {$flip} {
+          set run [lreverse $run]
+        }
+        set chain [lindex $group_chains $part]
+        dict set orders $chain [concat [dict get $orders $chain] [lmap item $run {lindex $item 1}]]
+      }
+      set flip [expr {!$flip}]
+    }
+    incr chain_index $share
   }
   return $orders
 }

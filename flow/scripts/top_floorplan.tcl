@@ -74,6 +74,14 @@ set strip_top [expr {$south_strip / double($dbu)}]
 fence tile_control [list [expr {$centre - 40.0}] $core_bottom [expr {$centre + 40.0}] $strip_top] \
   {u_tile_ctrl.*} {u_tile_ctrl.g_capture*}
 
+# The query intake sits at the top of the north strip just east of the
+# centre, under the query header and handshake pins. Its ready register closes a loop through the
+# accept and the count of waiting lane cycles in one cycle, which must not be
+# stretched across the strip.
+set north_bottom [expr {($south_strip + [[[lindex $slices 0 1] getMaster] getHeight]) / double($dbu)}]
+fence query_intake [list $centre [expr {$core_top - 10.0}] [expr {$centre + 40.0}] $core_top] \
+  {u_intake.*} {}
+
 # The AHB-Lite interface sits in the west end, next to the bus pins
 fence fabric [list $core_left $core_bottom [expr {$west_end / double($dbu)}] $core_top] \
   {u_ahb_if.*} {}
@@ -82,7 +90,6 @@ fence fabric [list $core_left $core_bottom [expr {$west_end / double($dbu)}] $co
 # counters take strobes from the query intake and the output FIFO there every
 # cycle, while its reads cross to the AHB-Lite interface under a bound of a
 # whole core period.
-set north_bottom [expr {($south_strip + [[[lindex $slices 0 1] getMaster] getHeight]) / double($dbu)}]
 fence register_file [list [expr {$centre - 160.0}] $north_bottom $centre $core_top] {u_regs.*} {}
 
 # Keep the global placement out of the channels between the slices and
