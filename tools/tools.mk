@@ -10,28 +10,67 @@ SYNTH_SDC_DIR  ?= /opt/signoff
 # Layout runs the stock flow on this binary
 OPENROAD_EXE   ?= /usr/local/bin/laypnr
 
+# The top's routed repair, a step of this binary's own
+TOP_LAYOUT_SETTINGS ?= POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/route_repair.tcl)
+
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 FAKERAM_LIB    := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 FAKERAM_LEF    := $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
-# Synthesis of one level: $(call synthesize,TOP,SDC,RTL,BLACKBOXES,MACRO_LIBS,MACRO_LEFS)
+# Synthesis of one level runs again only when the content of its inputs or
+# its settings change, never for a newer date, as flow/flow.mk's stages do.
+# The stamp (build/synth/LEVEL/stamp) holds the sha256 of the settings and of
+# each input's sha256, which stand in build/synth/LEVEL/inputs.sha256 so that
+# a rebuild can say what changed. It is written only after a synthesis that
+# ended in its summary line; a missing netlist rebuilds. The rule runs every
+# time (FORCE) and decides by itself. The settings hold all that the tool is
+# given but the thread count, and the tool's version; the kit's Liberty and
+# LEF are read from FLOW_HOME, whose path counts.
+# $(call synthesize,TOP,SDC,RTL,BLACKBOXES,MACRO_LIBS,MACRO_LEFS)
+synth_settings = $(SYNTH) top=$(1) sdc=$(2) blackbox=$(4) macro_libs=$(5) macro_lefs=$(6) \
+	vt=$(SYNTH_VT) figures=$(SYNTH_FIGURES) effort=$(SYNTH_EFFORT) sdc_dir=$(SYNTH_SDC_DIR) flow_home=$(FLOW_HOME)
+synth_inputs = tools/synth.tcl $(2) $(3) $(5) $(6) $(wildcard $(SYNTH_SDC_DIR)/sdc.tcl)
+
 define synthesize
 	@mkdir -p $(@D)
-	@echo "synthesis of $(1) -> $(@D)"
-	SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SDC_MODE=func SYNTH_SDC=$(2) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-	SYNTH_RTL="$(3)" SYNTH_BLACKBOX="$(4)" SYNTH_MACRO_LIBS="$(5)" SYNTH_MACRO_LEFS="$(6)" \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
-	@grep -q '^synth: cells' $(@D)/synth.log
+	@for input in $(call synth_inputs,$(1),$(2),$(3),$(4),$(5),$(6)); do \
+	  test -f $$input || { echo "synthesis of $(1) misses its input $$input"; exit 1; }; \
+	done
+	@listing=$$( echo "settings $(strip $(call synth_settings,$(1),$(2),$(3),$(4),$(5),$(6))) $$($(SYNTH) --version 2>&1 | head -1)"; \
+	  sha256sum $(call synth_inputs,$(1),$(2),$(3),$(4),$(5),$(6)) ); \
+	sum=$$(echo "$$listing" | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ -f $(@D)/stamp ] && [ "$$(cat $(@D)/stamp)" = "$$sum" ]; then \
+	  echo "synthesis of $(1) is up to date"; \
+	else \
+	  if [ ! -f $@ ]; then \
+	    echo "synthesis of $(1) -> $(@D): no netlist yet"; \
+	  elif [ -f $(@D)/inputs.sha256 ]; then \
+	    echo "synthesis of $(1) -> $(@D): changed since the last one:"; \
+	    diff $(@D)/inputs.sha256 <(echo "$$listing") | sed -n 's/^> /  /p' || true; \
+	  else \
+	    echo "synthesis of $(1) -> $(@D): no stamp"; \
+	  fi; \
+	  rm -f $(@D)/stamp $(@D)/inputs.sha256; \
+	  SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SDC_MODE=func SYNTH_SDC=$(2) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_RTL="$(3)" SYNTH_BLACKBOX="$(4)" SYNTH_MACRO_LIBS="$(5)" SYNTH_MACRO_LEFS="$(6)" \
+	  SYNTH_VT="$(SYNTH_VT)" SYNTH_FIGURES="$(SYNTH_FIGURES)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log; \
+	  grep -q '^synth: cells' $(@D)/synth.log || { echo "synthesis of $(1) ended without its summary"; exit 1; }; \
+	  echo "$$listing" > $(@D)/inputs.sha256; \
+	  echo $$sum > $(@D)/stamp; \
+	fi
 endef
 
-build/synth/cle_slice/synth.v: tools/synth.tcl constraints/cle_slice.sdc designs/cle_slice.json $(SLICE_RTL)
+.PHONY: FORCE
+FORCE:
+
+build/synth/cle_slice/synth.v: tools/synth.tcl constraints/cle_slice.sdc designs/cle_slice.json $(SLICE_RTL) FORCE
 	$(call synthesize,cle_slice,constraints/cle_slice.sdc,$(SLICE_RTL),,$(FAKERAM_LIB),$(FAKERAM_LEF))
 
 # The top aims at 88% of the period: its adders and blend logic then leave
 # room for the wires across the long die that placement adds
 build/synth/ongole_cle/synth.v: SYNTH_FIGURES += aim 0.88
-build/synth/ongole_cle/synth.v: tools/synth.tcl constraints/ongole_cle.sdc design.json $(TOP_RTL)
+build/synth/ongole_cle/synth.v: tools/synth.tcl constraints/ongole_cle.sdc design.json $(TOP_RTL) FORCE
 	$(call synthesize,ongole_cle,constraints/ongole_cle.sdc,$(TOP_RTL),cle_slice,,)
 
 # Simulation, in four states
