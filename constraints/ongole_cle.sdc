@@ -144,6 +144,15 @@ if {$sdc_mode eq "merged"} {
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Core reset distribution
+# The top's synchronous reset and the reset term of its clock-gate enables
+# come from the one register settled, which holds each value for at least two
+# core cycles (ongole_cle.sv, with an assertion that the testbench runs). Its
+# paths across the die take two cycles for setup, and hold stays at the
+# launch edge.
+set_multicycle_path -setup 2 -from [get_cells settled*]
+set_multicycle_path -hold 1 -from [get_cells settled*]
+
 # Register access crossing
 # The only paths between hclk and clk are the four-phase request and
 # acknowledge through two-flop synchronizers, the interrupt synchronizer, and

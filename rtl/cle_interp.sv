@@ -3,6 +3,7 @@
 module cle_interp (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_on,
   input  logic             scan_en,
   input  logic             command_valid,
   input  logic             command_entry,
@@ -293,7 +294,7 @@ module cle_interp (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_on) begin
         assert (!(write && slot_valid[slot] && !(beat_ready && head == 3'(slot / 4))))
           else $error("reorder slot %0d written before it was sent", slot);
         assert ((select & (select - 1'b1)) == '0)

@@ -3,6 +3,7 @@
 module cle_out_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        handshake_rst_n,
   input  logic        checks_on,
   input  logic        scan_en,
   input  logic        beat_valid,
@@ -79,8 +80,9 @@ module cle_out_fifo (
   end
 
   // Output register
+  // corr_valid drops with the synchronized port reset, a cycle ahead of the core reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!(rst_n & handshake_rst_n)) begin
       corr_valid <= 1'b0;
       corr_last <= 1'b0;
     end else if (pop) begin

@@ -3,6 +3,8 @@
 module cle_query_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        handshake_rst_n,
+  input  logic        checks_on,
   input  logic        scan_en,
   input  logic        qry_valid,
   output logic        qry_ready,
@@ -81,8 +83,9 @@ module cle_query_intake (
   end
 
   // Admit the next query just in time for its lane cycle 0 to follow lane cycle 51
+  // The port's ready drops with the synchronized port reset, a cycle ahead of the core reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!(rst_n & handshake_rst_n)) begin
       qry_ready <= 1'b0;
     end else begin
       qry_ready <= query_open & ~accept & (remaining_next <= 7'(START_DELAY));
@@ -118,7 +121,7 @@ module cle_query_intake (
 
   // A command never finds another one waiting
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(slice_command && pending_valid && !lane_first))
         else $error("command reached the slices while another was waiting");
       assert (remaining <= 7'(START_DELAY + LANE_CYCLES))

@@ -3,6 +3,7 @@
 module cle_tile_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             handshake_rst_n,
   input  logic             scan_en,
   input  logic             load,
   input  logic             query_accepted,
@@ -97,14 +98,12 @@ module cle_tile_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current <= EMPTY;
-      feat_ready <= 1'b0;
       entered_ready <= 1'b0;
       fill_start <= 1'b0;
       fill_valid <= 1'b0;
       beats <= 12'd0;
     end else begin
       current <= next;
-      feat_ready <= next == LOADING;
       entered_ready <= (current == POOLING) & (next == READY);
       fill_start <= start;
       fill_valid <= feat_accept;
@@ -113,6 +112,15 @@ module cle_tile_ctrl (
       end else if (feat_accept) begin
         beats <= beats + 12'd1;
       end
+    end
+  end
+
+  // feat_ready drops with the synchronized port reset, a cycle ahead of the core reset
+  always_ff @(posedge clk) begin
+    if (!(rst_n & handshake_rst_n)) begin
+      feat_ready <= 1'b0;
+    end else begin
+      feat_ready <= next == LOADING;
     end
   end
 
@@ -140,13 +148,22 @@ module cle_tile_ctrl (
   end
 
   // Feature capture registers, one under each slice
+  // Each slice's gate takes its enable from a copy of feat_ready placed beside it, because the
+  // gate's clock runs ahead of the registers and leaves no time for a wire from the centre. The
+  // copy also holds the gate open for the cycle after reset, which loads the beat on the port;
+  // the slices take captured data only with fill_valid.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_capture
     logic        gated_clk;
+    logic        capture_open;
     logic [63:0] captured;
+
+    always_ff @(posedge clk) begin
+      capture_open <= (next == LOADING) | ~rst_n;
+    end
 
     cle_clock_gate u_gate (
       .clk(clk),
-      .enable(feat_ready | ~rst_n),
+      .enable(capture_open),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );

@@ -94,17 +94,27 @@ module ongole_cle (
   );
 
   // Hold the top in reset until the slices' delayed reset has cleared their outputs
+  // The top's reset is the one register settled, which stays low for at least SETTLE
+  // cycles once it falls and high for at least two once it rises. The constraints give
+  // its paths two cycles on that ground, and the assertion below checks it.
   always_ff @(posedge clk) begin
     settle <= {settle[SETTLE-2:0], sync_rst_n};
-    settled <= &settle;
+    settled <= sync_rst_n & (&settle);
   end
 
-  assign core_rst_n = sync_rst_n & settled;
+  assign core_rst_n = settled;
+
+  // Assertions act only once both the port and the synchronized reset are released,
+  // because registers start from any state until the reset has reached them.
+  logic checks_on;
+  assign checks_on = rst_n & core_rst_n;
 
   // Query path
   cle_query_intake u_intake (
     .clk(clk),
     .rst_n(core_rst_n),
+    .handshake_rst_n(sync_rst_n),
+    .checks_on(checks_on),
     .scan_en(scan_en),
     .qry_valid(qry_valid),
     .qry_ready(qry_ready),
@@ -308,10 +318,6 @@ module ongole_cle (
   assign scan_out = {1'b0, chain[SLICES]};
 
   // Correlation path
-  // Assertions act only once both the port and the synchronized reset are released,
-  // because registers start from any state until the reset has reached them.
-  logic checks_on;
-  assign checks_on = rst_n & core_rst_n;
 
   cle_reduce u_reduce (
     .clk(clk),
@@ -327,6 +333,7 @@ module ongole_cle (
   cle_interp u_interp (
     .clk(clk),
     .rst_n(core_rst_n),
+    .checks_on(checks_on),
     .scan_en(scan_en),
     .command_valid(command_valid),
     .command_entry(command_entry),
@@ -341,6 +348,7 @@ module ongole_cle (
   cle_out_fifo u_out_fifo (
     .clk(clk),
     .rst_n(core_rst_n),
+    .handshake_rst_n(sync_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
@@ -359,6 +367,7 @@ module ongole_cle (
   cle_tile_ctrl u_tile_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .handshake_rst_n(sync_rst_n),
     .scan_en(scan_en),
     .load(load),
     .query_accepted(header_valid),
@@ -421,6 +430,10 @@ module ongole_cle (
   // Every lane cycle that the copy of the schedule starts must return from the slices three edges later
   assert property (@(posedge clk) disable iff (checks_on !== 1'b1) ps_valid[0] == $past(lane_start, 3))
     else $error("slice returns differ from the copy of the lane schedule");
+
+  // The core reset holds each value for two cycles at least
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $changed(core_rst_n) |=> $stable(core_rst_n))
+    else $error("core reset changed in two successive cycles");
 
   // Only the register bits that can be written cross to the core
   logic unused;
