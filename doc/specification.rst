@@ -492,7 +492,7 @@ chain ends on the first stage of a synchronizer.
      - Registers
    * - 0 to 3
      - ``clk``
-     - The top's ``clk`` registers, then ``u_slice_0`` to ``u_slice_7`` in series
+     - ``u_slice_0`` to ``u_slice_7`` in series, then the top's ``clk`` registers
    * - 4
      - ``hclk``
      - The AHB-Lite interface
@@ -500,7 +500,12 @@ chain ends on the first stage of a synchronizer.
 Each slice holds four chains, one for each quarter of its width, stitched by
 location, with the chain's ``scan_in`` and ``scan_out`` pins on the north edge
 above its quarter. A hop from one slice to the next runs through the north
-strip. The hops cross the top's clock skew between neighbouring slices, so they
+strip. After ``u_slice_7``, each chain runs back west
+through the top's registers of one strip, the north strip's registers shared
+out among chains 0 to 2 and the south strip's given to chain 3, in steps of
+2.7 um along the strip. Every chain therefore ends at the west end, beside its
+``scan_out`` pin, which keeps the pin within its functional-mode budget of 30%
+of the core period. The hops cross the top's clock skew between neighbouring slices, so they
 are timed in shift mode at the FF corner and repaired like any hold path.
 Synchronous resets need no test control, because in shift each flop takes its
 scan input.
@@ -560,7 +565,7 @@ holds the fill port registers.
 Top level
 ~~~~~~~~~
 
-* A north strip, 30 um deep, runs along the whole length. Its centre holds the
+* A north strip, 45 um deep, runs along the whole length. Its centre holds the
   query intake, weight generation, the second return stage, the reduction, the
   interpolator and the output FIFO. Along its length it holds the broadcast and
   return pipelines and the clock spine.
@@ -616,18 +621,22 @@ section, at the middle, carries the south row's 256 read data bits, the 128
 write data bits and the addresses, about 400 wires against about 2,300 vertical
 tracks on M3 and M5.
 
-Eight slices of 166 um, seven channels of 10 um and the west end of 20 um make
-a core 1,418 um long, and the two strips add 38 um to the slice's 200. The
-whole is about 1,430 x 240 um, nearly six times as long as it is tall
-(1,418 / 240 = 5.9).
+Eight slices of 167.6 um, seven channels of 10.4 um, the west end of 20.7 um
+and a channel's width east of the last slice make a die 1,446 um long, and the
+two strips add 53 um to the slice's 200. The whole is 1,446 x 255 um, about six
+times as long as it is tall (5.7).
 
 The strips are sized as follows.
 
 * The north strip's busiest section, beside the centre, carries the returns of
   four slices (4 x 96 wires), the broadcast (67 wires each way to the half-row
-  registers) and the scan hops, about 530 wires. 30 um gives about 1,090
-  horizontal tracks on M4 and M6, so the wires take half of them, and 110 rows
-  for the centre's logic.
+  registers) and the scan hops, about 530 wires. 30 um would give about 1,090
+  horizontal tracks on M4 and M6, so the wires would take half of them, and
+  110 rows for the centre's logic. In the first placements that depth spread
+  the centre's logic, about 6,300 um\ :sup:`2` after repair, over 560 um of the
+  strip, and part of the output FIFO went through a channel into the south
+  strip. The strip is therefore 45 um (167 rows) deep, which keeps the
+  centre's units within about 200 um of the centre.
 * The south strip needs one row of 64 capture registers under each slice and the
   fill control wires. 8 um leaves room for the tile control at the centre.
 * The channels between slices hold no cells, since rows that narrow beside a

@@ -115,11 +115,13 @@ TOP_CONFIG = $(FLOW_DIR)/ongole_cle/config.mk
 TOP_STAMPS = $(call FLOW_STAMPS,ongole_cle)
 SLICE_RESULTS = $(call FLOW_RESULTS,cle_slice)
 SLICE_VIEW_FILES = $(addprefix $(SLICE_RESULTS)/,cle_slice.lef cle_slice_slow.lib cle_slice_typical.lib cle_slice_fast.lib)
-TOP_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS)
+TOP_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS) \
+	$(TOP_LAYOUT_SETTINGS)
 TOP_FLOORPLAN = $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS) \
 	$(addprefix $(FLOW_DIR)/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl)
 TOP_CTS_SCRIPTS = $(CTS_SCRIPTS)
 TOP_GRT_SCRIPTS = $(GRT_SCRIPTS)
+TOP_ROUTE_SCRIPTS = $(patsubst POST_DETAIL_ROUTE_TCL=%,%,$(filter POST_DETAIL_ROUTE_TCL=%,$(TOP_LAYOUT_SETTINGS)))
 TOP_FINAL_SCRIPTS =
 
 .PHONY: import-top floorplan-top place-top cts-top grt-top route-top final-top gds-top image-top image-top-final
@@ -141,7 +143,7 @@ grt-top: cts-top
 	$(call flow_stage,ongole_cle,grt,$(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_GRT_SCRIPTS),do-5_1_grt $(TOP_SETTINGS),5_1_grt.odb)
 
 route-top: grt-top
-	$(call flow_stage,ongole_cle,route,$(TOP_STAMPS)/grt $(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_SETTINGS),5_route.odb)
+	$(call flow_stage,ongole_cle,route,$(TOP_STAMPS)/grt $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_SETTINGS),5_route.odb)
 
 final-top: route-top
 	$(call flow_stage,ongole_cle,final,$(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_FINAL_SCRIPTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(TOP_SETTINGS),6_final.def)

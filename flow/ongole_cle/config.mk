@@ -35,13 +35,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 # channel's width is left east of the last one, so the core runs from 1.08 to
 # 20.736 + 7 x 177.984 + 167.616 + 10.368 = 1,444.608 um. The south strip
 # spans 1.08 to 8.64 um under the slices, and the north strip the rows above
-# them up to the 881st, 208.98 to 238.95 um. The synthesized netlist has
-# 19,846 cells of 3,264 um2 and 6,263 flops; with the scan flops (457 um2)
-# and 35% for placement, the tree and repair, its 5,020 um2 fill about 7% of
-# the rows, which are sized by the slices and the planned strip depths, not
-# by the logic.
-export DIE_AREA = 0 0 1445.688 240.03
-export CORE_AREA = 1.08 1.08 1444.608 238.95
+# them up to the 937th, 208.98 to 254.07 um (45.09 um). The synthesized netlist
+# has 21,967 cells of 3,600 um2 and 6,888 flops, which the tree and repair take
+# to about 6,300 um2. A north strip of 30 um spread the centre's logic over
+# 560 um of its length and pushed part of the output FIFO through a channel into
+# the south strip; at 45 um the centre's units fit beside each other within
+# about 200 um of the centre.
+export DIE_AREA = 0 0 1445.688 255.15
+export CORE_AREA = 1.08 1.08 1444.608 254.07
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1

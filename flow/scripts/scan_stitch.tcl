@@ -289,9 +289,13 @@ foreach {clock chains} $chain_plan {
       remove_constant_driver $out_net
       dict set heads $chain [port_net $block "scan_in\[$chain\]"]
     } else {
+      # The block's chain end keeps its net under a name of its own, and the
+      # port gets a new net of the port's name, so that netlist, SPEF and
+      # DEF name the same net for each
       set bterm [$block findBTerm "scan_out\[$chain\]"]
       $bterm disconnect
-      $bterm connect [odb::dbNet_create $block "scan_out_$chain"]
+      $out_net rename "scan_hop_$chain"
+      $bterm connect [odb::dbNet_create $block "scan_out\[$chain\]"]
       dict set heads $chain $out_net
       incr spliced
     }

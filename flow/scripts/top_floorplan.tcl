@@ -75,9 +75,9 @@ fence tile_control [list [expr {$centre - 40.0}] $core_bottom [expr {$centre + 4
   {u_tile_ctrl.*} {u_tile_ctrl.g_capture*}
 
 # The query intake sits at the top of the north strip just east of the
-# centre, under the query header and handshake pins. Its ready register closes a loop through the
-# accept and the count of waiting lane cycles in one cycle, which must not be
-# stretched across the strip.
+# centre, under the query header and handshake pins. Its ready register
+# closes a loop through the accept and the count of waiting lane cycles in
+# one cycle, which must not be stretched across the strip.
 set north_bottom [expr {($south_strip + [[[lindex $slices 0 1] getMaster] getHeight]) / double($dbu)}]
 fence query_intake [list $centre [expr {$core_top - 10.0}] [expr {$centre + 40.0}] $core_top] \
   {u_intake.*} {}
@@ -86,11 +86,19 @@ fence query_intake [list $centre [expr {$core_top - 10.0}] [expr {$centre + 40.0
 fence fabric [list $core_left $core_bottom [expr {$west_end / double($dbu)}] $core_top] \
   {u_ahb_if.*} {}
 
-# The register file sits in the north strip just west of the centre. Its
+# The register file sits in the north strip west of the output FIFO. Its
 # counters take strobes from the query intake and the output FIFO there every
 # cycle, while its reads cross to the AHB-Lite interface under a bound of a
 # whole core period.
-fence register_file [list [expr {$centre - 160.0}] $north_bottom $centre $core_top] {u_regs.*} {}
+fence register_file [list [expr {$centre - 210.0}] $north_bottom [expr {$centre - 50.0}] $core_top] \
+  {u_regs.*} {}
+
+# The output FIFO sits under the correlation pins at the centre, below the
+# query intake. Left free, its 32 entries spread along the strip and through
+# a channel into the south strip, and its read multiplexer and entry gate
+# enables then cross hundreds of microns.
+fence output_fifo [list [expr {$centre - 50.0}] $north_bottom [expr {$centre + 50.0}] \
+  [expr {$core_top - 10.0}]] {u_out_fifo.*} {}
 
 # Keep the global placement out of the channels between the slices and
 # beside the last one. Their rows stay open to the buffers that repair puts
