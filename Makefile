@@ -20,6 +20,15 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 
+# B0, the ECO stepping, comes with eco/eco.mk from a change of its own: its
+# stages (b0-slice, b0-top) and sign-off configurations
+# (signoff/LEVEL_b0.toml) take part in make signoff only while the file is
+# there. It reads flow/flow.mk's settings, so it comes after it.
+ECO_MK := $(wildcard eco/eco.mk)
+ifneq ($(ECO_MK),)
+include $(ECO_MK)
+endif
+
 # Synthesis
 synth: synth-slice synth-top
 synth-slice: build/synth/cle_slice/synth.v
@@ -46,6 +55,52 @@ signoff-bench:
 check-derate:
 	tclsh scripts/macro_derate.tcl -check constraints/cle_slice.sdc constraints/ongole_cle.sdc
 
+# Hand-off views of each level, as the results stand: the flow's GDS, final
+# netlist and SPEF, the slice's LEF and its Liberty at each corner, and the
+# constraints (the committed file and the flow's 6_final.sdc), with a manifest
+# of checksums, sources and the commit, under HANDOFF_DIR/STEPPING/LEVEL. It
+# builds nothing. B0 (eco/eco.mk) writes its results to the flow's variant b0
+# beside A0's base: make handoff copies them once they are there and reports
+# what is absent, and make handoff-b0 fails on it.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LEVELS = cle_slice ongole_cle
+HANDOFF_B0_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/b0
+HANDOFF_B0_SDC = $(if $(filter cle_slice,$(1)),$(or $(B0_SLICE_SDC),eco/cle_slice_b0.sdc),$(or $(B0_TOP_SDC),eco/ongole_cle_b0.sdc))
+
+# NAME=SOURCE pairs of a level: $(call handoff_files,LEVEL,RESULTS)
+handoff_files = $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v $(1).spef=$(2)/6_final.spef \
+	$(1).final.sdc=$(2)/6_final.sdc \
+	$(if $(filter cle_slice,$(1)),$(1).lef=$(2)/$(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib))
+
+# The B0 constraints read A0's from constraints/, so both go with B0
+handoff_a0 = scripts/handoff.sh $(HANDOFF_DIR)/A0/$(1) A0 $(1) $(call FLOW_STAMPS,$(1)) \
+	$(call handoff_files,$(1),$(call FLOW_RESULTS,$(1))) $(1).sdc=constraints/$(1).sdc
+handoff_b0 = scripts/handoff.sh $(HANDOFF_DIR)/B0/$(1) B0 $(1) $(call FLOW_STAMPS,$(1)) \
+	$(call handoff_files,$(1),$(call HANDOFF_B0_RESULTS,$(1))) $(1).sdc=constraints/$(1).sdc \
+	$(1)_b0.sdc=$(call HANDOFF_B0_SDC,$(1))
+
+.PHONY: handoff handoff-a0 handoff-b0
+handoff: handoff-a0
+	@for level in $(HANDOFF_LEVELS); do \
+	  if [ -f $(FLOW_BUILD)/$$level/results/asap7/$$level/b0/6_final.gds ]; then \
+	    $(MAKE) --no-print-directory handoff-b0 HANDOFF_LEVELS=$$level || \
+	      echo "handoff: B0 $$level incomplete, left out; make handoff-b0 fails on it"; \
+	  else \
+	    echo "handoff: B0 $$level absent (no $(FLOW_BUILD)/$$level/results/asap7/$$level/b0/6_final.gds), left out"; \
+	  fi; \
+	done
+
+# Every level runs, so that the report names all that is missing
+handoff-a0:
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_a0,$(level)) || failed=$$((failed + 1));) \
+	test $$failed -eq 0 || { echo "handoff: A0 incomplete, $$failed of $(words $(HANDOFF_LEVELS)) levels not written"; exit 1; }
+
+handoff-b0:
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_b0,$(level)) || failed=$$((failed + 1));) \
+	test $$failed -eq 0 || { echo "handoff: B0 incomplete, $$failed of $(words $(HANDOFF_LEVELS)) levels not written"; exit 1; }
+
 # Project checks
 # Each check reads one level's results from the flow's build folder, which
 # FLOW_BUILD moves, and writes its own under CHECK_DIR.
@@ -57,7 +112,8 @@ PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 .PHONY: checks check-flow-logs check-floorplan check-targets check-reset check-scan equiv-slice \
-	early-slice-placed check-cases case-flow-logs case-floorplan case-scan case-reset case-targets case-equiv ci
+	early-slice-placed check-cases case-flow-logs case-floorplan case-scan case-reset case-targets case-equiv ci \
+	check-flat-timing case-flat-timing
 
 checks: check-reset check-flow-logs check-floorplan check-scan equiv-slice
 
@@ -83,6 +139,40 @@ check-targets:
 	@mkdir -p $(dir $(TARGETS_LOG))
 	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(TARGETS_DESIGN) $(LAYOUT_SESSION) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG)
 	@grep -q '^TARGETS CHECK PASS' $(TARGETS_LOG)
+
+# Flat timing of the routed top: the eight slices linked as the routed
+# slice's netlist, each with its own copy of the slice's SPEF, the top's SPEF,
+# and the top's constraints, one session for each mode and corner. Every
+# session runs, so that one failure does not hide the others.
+FLAT_SLICE_RESULTS ?= $(call FLOW_RESULTS,cle_slice)
+FLAT_TOP_RESULTS ?= $(call FLOW_RESULTS,ongole_cle)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RESULTS)/6_final.spef
+FLAT_SDC ?= constraints/ongole_cle.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_DIR ?= $(CHECK_DIR)/flat_timing
+FLAT_SETTINGS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	FLAT_LIB_DIR=$(ASAP7_DIR)/lib/NLDM FLAT_MACRO_LIB=$(FAKERAM_LIB)
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/$$mode.$$corner.log; \
+	    echo "flat timing: $$mode $$corner, log $$log"; \
+	    if SDC_MODE=$$mode FLAT_CORNER=$$corner FLAT_PATHS=$(FLAT_DIR)/$$mode.$$corner.paths.txt $(FLAT_SETTINGS) \
+	      $(LAYOUT_SESSION) scripts/flat_timing.tcl 2>&1 | tee $$log && grep -q '^FLAT TIMING PASS' $$log; then :; \
+	    else failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	grep -h '^FLAT TIMING' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).log)) \
+	  || true; \
+	if [ $$failed -gt 0 ]; then echo "FLAT TIMING CHECK FAIL: $$failed of the sessions failed"; exit 1; fi; \
+	echo "FLAT TIMING CHECK PASS"
 
 # Four-state reset of the RTL top
 RESET_RTL ?= $(TOP_RTL)
@@ -202,6 +292,20 @@ case-targets:
 	$(call expect_failure,slvt_swap,$(CASE_MAKE) check-targets LEVEL=cle_slice TARGETS_DESIGN=$(CASE_DIR)/slvt_swap.def \
 		TARGETS_LOG=$(CASE_DIR)/slvt_swap.check.log,slvt_share FAIL)
 
+# Flat timing on a slice SPEF without one net, and on a top netlist whose
+# u_slice_3 names a cell that no file holds. It needs both routed levels, so
+# check-cases, which CI runs on the placed slice alone, leaves it out.
+case-flat-timing:
+	@mkdir -p $(CASE_DIR)
+	awk -f tests/cases/spef_dropped_net.awk $(FLAT_SLICE_SPEF) > $(CASE_DIR)/spef_dropped_net.spef
+	$(call expect_failure,spef_dropped_net,$(CASE_MAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_SLICE_SPEF=$(CASE_DIR)/spef_dropped_net.spef FLAT_DIR=$(CASE_DIR)/spef_dropped_net,unannotated FAIL: .*u_slice_0/[^ ]+ \(unannotated\))
+	sed -f tests/cases/slice_cell_missing.sed $(FLAT_TOP_NETLIST) > $(CASE_DIR)/slice_cell_missing.v
+	@if cmp -s $(FLAT_TOP_NETLIST) $(CASE_DIR)/slice_cell_missing.v; then \
+	  echo "CASE FAIL: slice_cell_missing no longer changes the netlist"; exit 1; fi
+	$(call expect_failure,slice_cell_missing,$(CASE_MAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+		FLAT_TOP_NETLIST=$(CASE_DIR)/slice_cell_missing.v FLAT_DIR=$(CASE_DIR)/slice_cell_missing,link FAIL: .*u_slice_3 \(cle_slice_missing\))
+
 # Continuous integration: the testbench, both levels' synthesis, the slice
 # placed in a build folder of its own, and the checks on it. Add mutants to
 # CI_SIGNOFF_ONLY once the testbench passes.
@@ -232,3 +336,55 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off of the whole design, outside CI: both levels synthesized, the slice
+# laid out to GDS with its views, the top to GDS, then sign-off whole on the
+# slice and then the top, one run at a time, and the project's own checks.
+# With eco/eco.mk present, B0 follows: the ECO of the slice and the top, their
+# sign-off runs and B0's flat timing; without it B0 is left out, and said so.
+# The builds stop the target at their first failure, since nothing after them
+# has a layout to judge. The runs and checks all run, so that one failure does
+# not hide the others, and the target fails if any did: those failures are
+# the next work. Every step is a make target of its own, so that make -n
+# signoff prints the plan and runs nothing.
+SIGNOFF_DIR ?= build/signoff
+SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
+SIGNOFF_A0_STEPS = signoff-run-cle_slice signoff-run-ongole_cle \
+	check-scan,LEVEL=cle_slice check-scan,LEVEL=ongole_cle check-reset check-flat-timing \
+	check-targets,LEVEL=cle_slice check-targets,LEVEL=ongole_cle
+SIGNOFF_B0_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call HANDOFF_B0_RESULTS,cle_slice) \
+	FLAT_TOP_RESULTS=$(call HANDOFF_B0_RESULTS,ongole_cle) FLAT_SDC=$(call HANDOFF_B0_SDC,ongole_cle) \
+	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_b0
+SIGNOFF_B0_FLAT = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_B0_FLAT_SETTINGS)))
+SIGNOFF_B0_STEPS = $(if $(ECO_MK),b0-slice b0-top signoff-run-cle_slice_b0 signoff-run-ongole_cle_b0 $(SIGNOFF_B0_FLAT))
+SIGNOFF_STEPS = $(SIGNOFF_A0_STEPS) $(SIGNOFF_B0_STEPS)
+
+.PHONY: signoff signoff-build
+signoff: signoff-build
+	@$(if $(ECO_MK),echo "signoff: B0 from $(ECO_MK)",echo "signoff: no eco/eco.mk, B0 left out")
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $${step//,/ }"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $${step//,/ } CHECK_DIR=$(SIGNOFF_CHECK_DIR); then \
+	    echo "signoff: $${step//,/ } passed in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "signoff: $${step//,/ } FAILED after $$(( $$(date +%s) - start )) s"; \
+	    failed=$$((failed + 1)); failures="$$failures $${step%%,*}"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
+	test $$failed -eq 0
+
+# Both levels from their RTL to GDS, in order; a make target a line
+signoff-build:
+	$(MAKE) --no-print-directory synth-slice
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory gds-slice
+	$(MAKE) --no-print-directory abstract-slice
+	$(MAKE) --no-print-directory gds-top
+
+# One whole sign-off run of a configuration, signoff/NAME.toml
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$*
