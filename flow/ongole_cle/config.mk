@@ -73,3 +73,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Keep 4 ps of hold in hand for the 10 ps hold uncertainty of the next revision
 export HOLD_SLACK_MARGIN = 4
+# Repair hold only after the detailed route, on extracted wires
+export CTS_REPAIR_HOLD = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl

@@ -232,8 +232,13 @@ foreach entry [lsort -real -index 0 $late_gates] {
     $enable_slack $start_slack $best_slack]
 }
 
-# Repair setup and hold, then legalize the new cells
-repair_timing_helper
+# Repair setup, and hold unless the level leaves it to the routed repair,
+# then legalize the new cells
+if {[info exists ::env(CTS_REPAIR_HOLD)] && !$::env(CTS_REPAIR_HOLD)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -151,13 +151,27 @@ proc order_in_strips {block flops chains band} {
   return $orders
 }
 
+# The clock gate whose output clocks a register, or "" for the clock itself
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 # Chains that continue from the chains of hardened blocks: every chain runs
 # along the way from the blocks' chain ends to the scan_out pins. The flops
 # fall into groups across that way where gaps wider than 20 um part them, such
 # as the strips beside a row of blocks, and each group gets chains in
 # proportion to its flops, so that no chain crosses a gap more than once.
-# Within a group, every chain runs the whole way in short steps along it,
-# taking its share of each step's flops across the way.
+# Within a group, the chains share out the group's clock-gate units along
+# the way.
 proc order_along {flops chains head tail band} {
   lassign $head head_x head_y
   set dx [expr {double([lindex $tail 0] - $head_x)}]
@@ -223,34 +237,38 @@ proc order_along {flops chains head tail band} {
   }
 
   # Each chain of a group runs the group's whole length, so that every chain
-  # ends beside the scan_out pins: the flops of each step along the way are
-  # shared out across it, the first part to the group's first chain
+  # ends beside the scan_out pins. The registers behind one clock gate stay
+  # together as a unit in one chain, because a hop between two gated
+  # branches crosses their skew and needs hold buffers. Units, and the
+  # registers on the ungated clock one by one, go in order along the way,
+  # dealt out to the group's chains in turn.
   set orders {}
   set chain_index 0
   foreach group $groups share $shares {
-    set steps {}
+    set units {}
     foreach entry $group {
       lassign $entry across along inst
-      dict lappend steps [expr {int(floor($along / $band))}] [list $across $inst]
+      set gate [clock_gate_of $inst]
+      set key [expr {$gate eq "" ? "flop [$inst getName]" : "gate $gate"}]
+      dict lappend units $key [list $along $across $inst]
+    }
+    set placed {}
+    dict for {key members} $units {
+      set total 0.0
+      foreach member $members {
+        set total [expr {$total + [lindex $member 0]}]
+      }
+      lappend placed [list [expr {$total / [llength $members]}] [lsort -real -index 0 $members]]
     }
     set group_chains [lrange $chains $chain_index [expr {$chain_index + $share - 1}]]
     foreach chain $group_chains {
       dict set orders $chain {}
     }
-    set flip 0
-    foreach step [lsort -integer [dict keys $steps]] {
-      set members [lsort -real -index 0 [dict get $steps $step]]
-      set count [llength $members]
-      for {set part 0} {$part < $share} {incr part} {
-        set run [lrange $members [expr {$part * $count / $share}] \
-          [expr {($part + 1) * $count / $share - 1}]]
-        if {$flip} {
-          set run [lreverse $run]
-        }
-        set chain [lindex $group_chains $part]
-        dict set orders $chain [concat [dict get $orders $chain] [lmap item $run {lindex $item 1}]]
-      }
-      set flip [expr {!$flip}]
+    set turn 0
+    foreach unit [lsort -real -index 0 $placed] {
+      set chain [lindex $group_chains [expr {$turn % $share}]]
+      dict set orders $chain [concat [dict get $orders $chain] [lmap member [lindex $unit 1] {lindex $member 2}]]
+      incr turn
     }
     incr chain_index $share
   }
