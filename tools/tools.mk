@@ -10,6 +10,12 @@ SYNTH_SDC_DIR  ?= /opt/signoff
 # Layout runs the stock flow on this binary
 OPENROAD_EXE   ?= /usr/local/bin/laypnr
 
+# Options of this binary's repair for the B0 ECO (eco/b0_eco.tcl): pad only
+# the hold ends under the margin and only up to it, and move no cell nor
+# rebuild logic, so that only added and resized cells differ from A0
+export B0_HOLD_ARGS ?= -hold_missed_only -hold_beyond 0
+export B0_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_remap
+
 # The top's routed repair, a step of this binary's own
 TOP_LAYOUT_SETTINGS ?= POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/route_repair.tcl)
 
