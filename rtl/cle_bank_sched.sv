@@ -30,6 +30,17 @@ module cle_bank_sched (
   output logic        pending_entry
 );
 
+  // Checks act once the reset has been held for eight edges, because the
+  // registers and the reset pipeline feeding rst_n start from any state
+  bit checks_armed;
+  wire checks_on = checks_armed && rst_n === 1'b1;
+
+  initial begin
+    checks_armed = 1'b0;
+    repeat (8) @(posedge clk iff rst_n === 1'b0);
+    checks_armed = 1'b1;
+  end
+
   // Lane cycles, by k mod 8, that take the last pixel of a window
   localparam logic [7:0] FREEING_CYCLES = 8'b1101_1010;
 
@@ -331,14 +342,14 @@ module cle_bank_sched (
     assign pixel_inside = inside_x(window_level, pixel_x[7:3]) & inside_y(window_level, pixel_y);
     assign pixel_hit[slot] = pixel_inside ? 8'd1 << pixel_bank : 8'd0;
 
-    assert property (@(posedge clk) !(rst_n === 1'b1 && fetch_issue) || window_inside[slot] == pixel_inside)
+    assert property (@(posedge clk) !(checks_on && fetch_issue) || window_inside[slot] == pixel_inside)
       else $error("pixel %0d of the window marked %b inside the level", slot, window_inside[slot]);
 
-    assert property (@(posedge clk) !(rst_n === 1'b1 && fetch_issue && pixel_inside) || (window_enable[pixel_bank] && window_address[pixel_bank] == pixel_word))
+    assert property (@(posedge clk) !(checks_on && fetch_issue && pixel_inside) || (window_enable[pixel_bank] && window_address[pixel_bank] == pixel_word))
       else $error("pixel %0d of the window misses its word in bank %0d", slot, pixel_bank);
 
     for (genvar other = slot + 1; other < 8; other++) begin : g_pair
-      assert property (@(posedge clk) !(rst_n === 1'b1 && fetch_issue && pixel_inside && g_check[other].pixel_inside && pixel_bank == g_check[other].pixel_bank) || (pixel_word == g_check[other].pixel_word && pixel_x[0] != g_check[other].pixel_x[0]))
+      assert property (@(posedge clk) !(checks_on && fetch_issue && pixel_inside && g_check[other].pixel_inside && pixel_bank == g_check[other].pixel_bank) || (pixel_word == g_check[other].pixel_word && pixel_x[0] != g_check[other].pixel_x[0]))
         else $error("pixels %0d and %0d ask bank %0d for two words", slot, other, pixel_bank);
     end
   end
@@ -351,18 +362,18 @@ module cle_bank_sched (
     end
   end
 
-  assert property (@(posedge clk) !(rst_n === 1'b1 && fetch_issue) || window_enable == banks_wanted)
+  assert property (@(posedge clk) !(checks_on && fetch_issue) || window_enable == banks_wanted)
     else $error("banks enabled %b where the window needs %b", window_enable, banks_wanted);
 
   // Never free more parts than the buffer holds
-  assert property (@(posedge clk) !(rst_n === 1'b1 && part_freed && !fetch_issue) || free_parts != 2'd3)
+  assert property (@(posedge clk) !(checks_on && part_freed && !fetch_issue) || free_parts != 2'd3)
     else $error("lane cycle freed a buffer part that was never fetched");
 
   // At most one command waits
-  assert property (@(posedge clk) !(rst_n === 1'b1 && command_valid && pending_valid) || lane_first)
+  assert property (@(posedge clk) !(checks_on && command_valid && pending_valid) || lane_first)
     else $error("command arrived while another was waiting");
 
-  assert property (@(posedge clk) !(rst_n === 1'b1 && command_valid && fetch_waiting) || fetch_last)
+  assert property (@(posedge clk) !(checks_on && command_valid && fetch_waiting) || fetch_last)
     else $error("command arrived while another was waiting for its fetch");
 
 endmodule

@@ -16,6 +16,17 @@ module cle_fill (
   output logic [127:0] write_data
 );
 
+  // Checks act once the reset has been held for eight edges, because the
+  // registers and the reset pipeline feeding rst_n start from any state
+  bit checks_armed;
+  wire checks_on = checks_armed && rst_n === 1'b1;
+
+  initial begin
+    checks_armed = 1'b0;
+    repeat (8) @(posedge clk iff rst_n === 1'b0);
+    checks_armed = 1'b1;
+  end
+
   // Level 0 beats
   logic [5:0]   beat_x;
   logic [5:0]   beat_y;
@@ -191,7 +202,7 @@ module cle_fill (
     assign pair_data[level] = pair;
 
     // Write each pair before the next one of its level is complete
-    assert property (@(posedge clk) !(rst_n === 1'b1 && produced_odd && pair_valid[level]) || grant[level])
+    assert property (@(posedge clk) !(checks_on && produced_odd && pair_valid[level]) || grant[level])
       else $error("level %0d pixel pair overwritten before it was written", level);
   end
 

@@ -14,6 +14,17 @@ module cle_lane_buffer (
   output logic [319:0] operand
 );
 
+  // Checks act once the reset has been held for eight edges, because the
+  // registers and the reset pipeline feeding rst_n start from any state
+  bit checks_armed;
+  wire checks_on = checks_armed && rst_n === 1'b1;
+
+  initial begin
+    checks_armed = 1'b0;
+    repeat (8) @(posedge clk iff rst_n === 1'b0);
+    checks_armed = 1'b1;
+  end
+
   localparam int LANES = 5;
   localparam int SLOTS = 24;
 
@@ -122,10 +133,10 @@ module cle_lane_buffer (
   end
 
   // A slot may be rewritten at the edge that takes its pixel, never before
-  assert property (@(posedge clk) !(rst_n === 1'b1) || (written & occupied & ~taken) == '0)
+  assert property (@(posedge clk) !(checks_on) || (written & occupied & ~taken) == '0)
     else $error("window written over slots %h not yet taken", written & occupied & ~taken);
 
-  assert property (@(posedge clk) !(rst_n === 1'b1) || (taken & ~occupied) == '0)
+  assert property (@(posedge clk) !(checks_on) || (taken & ~occupied) == '0)
     else $error("lanes took slots %h before their window arrived", taken & ~occupied);
 
 endmodule

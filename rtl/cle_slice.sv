@@ -81,6 +81,17 @@ module cle_slice (
     beat_data <= fill_data;
   end
 
+  // Checks act once the reset has been held for eight edges, because the
+  // registers and the reset pipeline feeding reset_n start from any state
+  bit checks_armed;
+  wire checks_on = checks_armed && reset_n === 1'b1;
+
+  initial begin
+    checks_armed = 1'b0;
+    repeat (8) @(posedge clk iff reset_n === 1'b0);
+    checks_armed = 1'b1;
+  end
+
   // Chains are stitched in layout
   assign scan_out = 4'b0;
 
@@ -267,7 +278,7 @@ module cle_slice (
   end
 
   // Check that a new vector never replaces one still to be loaded
-  assert property (@(posedge clk) !(reset_n === 1'b1 && bc_valid) || !(lane_active && lane_entry == bc_entry) && !(pending_valid && pending_entry == bc_entry))
+  assert property (@(posedge clk) !(checks_on && bc_valid) || !(lane_active && lane_entry == bc_entry) && !(pending_valid && pending_entry == bc_entry))
     else $error("query vector written into entry %0d of a command still in the lanes", bc_entry);
 
 endmodule
