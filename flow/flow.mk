@@ -27,6 +27,9 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_DIR)
 # A stage runs again only when the content of its inputs or its settings
 # change, never for a newer date. Its stamp holds the checksum of both and
 # is an input of the next stage.
+# Under make -n a stage's line still runs, because it calls make, so it
+# stops at once and leaves its stamp alone.
+FLOW_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 # $(1) level, $(2) stage, $(3) input files, $(4) steps and settings, $(5) result file
 define flow_stage
 	@mkdir -p $(call FLOW_STAMPS,$(1))
@@ -35,6 +38,7 @@ define flow_stage
 	done
 	@sum=$$( { echo '$(4)'; cat $(3); } | sha256sum | cut -c1-64 ); \
 	stamp=$(call FLOW_STAMPS,$(1))/$(2); \
+	if [ -n "$(FLOW_DRY_RUN)" ]; then echo "flow: $(1) $(2), dry run"; exit 0; fi; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && [ -f $(call FLOW_RESULTS,$(1))/$(5) ]; then \
 	  echo "flow: $(1) $(2) is up to date"; \
 	else \
