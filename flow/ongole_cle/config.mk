@@ -61,6 +61,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lift_fences.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/write_def.tcl
+# Repair data nets to 120 ps, 25% inside the 160 ps limit, so that the long
+# broadcast and return nets already meet the later 120 ps limit
+export SLEW_MARGIN = 25
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
