@@ -428,14 +428,21 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer (``cle_sync``) into
-the ``clk`` domain, whose output resets the top's logic at the third edge after
-``rst_n`` falls. The same output reaches all slices through the two broadcast
-stages and the slice's boundary register, so all eight slices leave reset in the
-same cycle and stay in lockstep. The slices thus reset three cycles after the
-top. The top also stays in reset through an eight-stage shift register after the
-synchronizer releases, so that even a short pulse has cleared the slices'
-outputs, through their delayed reset, before the top samples them again. The
-slices leave reset six cycles before the top.
+the ``clk`` domain. The synchronizer's output clears the three handshake
+registers (``qry_ready``, ``feat_ready`` and ``corr_valid``) at the third edge after
+``rst_n`` falls, and loads the register ``settled``, which is the reset of the
+rest of the top from the fourth edge. ``settled`` also stays low through an
+eight-stage shift register after the synchronizer releases, so that even a short
+pulse has cleared the slices' outputs, through their delayed reset, before the
+top samples them again. The synchronizer's output reaches all slices through the
+two broadcast stages and the slice's boundary register, so all eight slices
+leave reset in the same cycle and stay in lockstep, six cycles before the top.
+
+Because ``settled`` holds each value for at least two cycles (eight once it
+falls, and at least two once it rises, since a new reset needs two cycles to
+pass the synchronizer), its paths to the top's synchronous resets and clock-gate
+enables, which cross the whole die, are constrained as two-cycle paths. An
+assertion in ``ongole_cle`` checks the two-cycle hold in every testbench run.
 
 The ``hclk`` side keeps a separate two-flop copy of ``rst_n``. While that copy
 shows reset, the AHB-Lite interface answers any access with a two-cycle ERROR
@@ -474,7 +481,12 @@ Registers that load only on an enable (header, command, query vectors, origins,
 FIFO entries, reorder slots, lane operands, fill words) are clocked through
 ``cle_clock_gate``, which holds one ``ICGx1_ASAP7_75t_R``. Each gate follows two
 rules. The reset is ORed into the enable, so that a register behind a disabled
-gate still sees its clock while reset is asserted. ``scan_en`` drives the test
+gate still sees its clock while reset is asserted. The feature capture gates
+under the slices take their enable from a register beside each gate (a copy of
+``feat_ready`` with the reset ORed in), because a gate's clock arrives ahead of
+its registers and leaves no time for a wire from the centre. That copy holds
+the gate open for one cycle after reset, which loads the beat on the port into
+data registers that the slices read only with ``fill_valid``. ``scan_en`` drives the test
 enable (SE), so that shift clocks every register.
 
 Scan

@@ -65,6 +65,47 @@ scheme = "synchroniser"
 from = ["u_regs.irq_core*"]
 reason = "interrupt level from the core registers, into u_ahb_if.u_irq_sync"
 
+# AHB-Lite inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]",
+  "ahb_haddr[1]",
+  "ahb_htrans[0]",
+  "ahb_hsize",
+  "ahb_hwdata[2]",
+  "ahb_hwdata[3]",
+  "ahb_hwdata[4]",
+  "ahb_hwdata[5]",
+  "ahb_hwdata[6]",
+  "ahb_hwdata[7]",
+  "ahb_hwdata[8]",
+  "ahb_hwdata[9]",
+  "ahb_hwdata[10]",
+  "ahb_hwdata[11]",
+  "ahb_hwdata[12]",
+  "ahb_hwdata[13]",
+  "ahb_hwdata[14]",
+  "ahb_hwdata[15]",
+  "ahb_hwdata[16]",
+  "ahb_hwdata[17]",
+  "ahb_hwdata[18]",
+  "ahb_hwdata[19]",
+  "ahb_hwdata[20]",
+  "ahb_hwdata[21]",
+  "ahb_hwdata[22]",
+  "ahb_hwdata[23]",
+  "ahb_hwdata[24]",
+  "ahb_hwdata[25]",
+  "ahb_hwdata[26]",
+  "ahb_hwdata[27]",
+  "ahb_hwdata[28]",
+  "ahb_hwdata[29]",
+  "ahb_hwdata[30]",
+  "ahb_hwdata[31]",
+]
+reason = "whole 32-bit registers, whose writable fields lie in bits 1 and 0 (doc/interface.rst, Registers): haddr[1:0] and hsize are not decoded, NONSEQ and SEQ transfers are handled alike, and write data bits 31 to 2 reach no register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
