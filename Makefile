@@ -306,11 +306,11 @@ case-flat-timing:
 	$(call expect_failure,slice_cell_missing,$(CASE_MAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 		FLAT_TOP_NETLIST=$(CASE_DIR)/slice_cell_missing.v FLAT_DIR=$(CASE_DIR)/slice_cell_missing,link FAIL: .*u_slice_3 \(cle_slice_missing\))
 
-# Continuous integration: the testbench, both levels' synthesis, the slice
-# placed in a build folder of its own, and the checks on it. Add mutants to
-# CI_SIGNOFF_ONLY once the testbench passes.
+# Continuous integration: the testbench with its mutants and coverage (from
+# RTL freeze on), both levels' synthesis, the slice placed in a build folder
+# of its own, and the checks on it
 CI_BUILD ?= build/ci
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SETTINGS = FLOW_BUILD=$(abspath $(CI_BUILD))/flow FLOW_CORES=$(CHECK_THREADS) CHECK_DIR=$(CI_BUILD)/checks \
 	EARLY_OUT=$(CI_BUILD)/signoff
 CI_STEPS = ci-bench check-reset synth-slice synth-top place-slice check-flow-logs check-floorplan check-scan \
