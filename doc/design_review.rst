@@ -7,9 +7,17 @@ specification and the test or run that covers it. DR-19 to DR-22 came from a
 second review of the fixed plan. Testbench runs are named by their plusargs
 (``+test=NAME``), and layout and timing runs are recorded under ``runs/``.
 
+The State column gives the result on the RTL of commit 0f6268a, which the later
+commits have not changed. Testbench results come from sign-off run top-bench.3,
+in which all 11 runs pass with the RTL assertions enabled. Slice layout results
+come from sign-off run cle_slice.4, whose slice RTL is the same. The routed top
+has so far been judged only by the project's own checks
+(``make check-flat-timing`` and ``make check-targets``), because its first whole
+sign-off run, ongole_cle.1, has not finished.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 30 15 6
+   :widths: 6 28 8 26 16 16
 
    * - ID
      - Failing case
@@ -28,8 +36,9 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        cycles of the running query are left as there are cycles from an accept
        to its first lane cycle, and cleared on the accept, so every query has
        the same latency of 23 cycles. The command carries the buffer entry.
-     - workload, gaps, RTL assertion on the entry written
-     - test planned
+     - workload (latency of all 100 queries), gaps, slice assertion that a
+       command never writes the entry of a running or pending query
+     - passes: workload, gaps (seeds 1 and 2), top-bench.3. Latency 23 cycles.
    * - DR-2
      - The tile stayed in LOADING until the last pooled word was written, at
        least four cycles after beat 3,072, and ``feat_ready`` followed the state.
@@ -39,7 +48,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - Tile control counts beats and drops ``feat_ready`` from the cycle after
        the 3,072nd. A POOLING state follows LOADING.
      - next_tile
-     - test planned
+     - passes: next_tile, top-bench.3
    * - DR-3
      - With both vectors at -128 in all 64 channels the scaled dot product is
        131,072, four times the 16-bit maximum, so the strongest match wrapped to
@@ -49,7 +58,8 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - 19 integer bits through interpolation, a stated rounding and saturation
        to 16 bits, in the interface and in the reference model.
      - saturation
-     - test planned
+     - passes: saturation, top-bench.3 (2,228 correlations saturated high and
+       1,673 low)
    * - DR-4
      - The return nets alone are 77 wires a slice over 2,816 um of trips. With
        repeaters spaced for 160 ps, 616 to 1,078 segments lie between 120 and
@@ -59,7 +69,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        120 ps.
      - B0 trial timing run on the first routed A0 top, counting violations
        against 3% of its instances
-     - open
+     - open: the B0 trial timing run on the routed top has not been run
    * - DR-5
      - With the macros' clock advance sized for 6 ps, the 1,104 macro inputs of
        a slice sit near zero hold slack, and B0's 4 ps more need about 1,104
@@ -69,7 +79,8 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - A0 builds its clock trees to 120 ps and sizes the macro clock advance
        for 10 ps of hold uncertainty.
      - B0 trial timing run on the first routed A0 slice
-     - open
+     - open: the B0 trial timing run on the layout of cle_slice.4 has not been
+       run
    * - DR-6
      - LOAD waited until no query was in flight. Under a steady stream each
        query is accepted before the previous one's beats are out, so LOAD never
@@ -78,7 +89,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - A LOAD write closes admission at once (DRAINING). Queries accepted before
        it are answered from the old tile.
      - load_stream
-     - test planned
+     - passes: load_stream, top-bench.3 (two queries in flight at the LOAD)
    * - DR-7
      - With five lanes and the 2 x 2 walk, a query at pixel (32, 24) with zero
        flow puts (36, 22) and (29, 24) in bank 2 at words 92 and 99 in one
@@ -90,7 +101,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        table is redone. Five lanes are built this way.
      - workload with random flows measures 52 cycles a query, scheduler
        assertion on each window's banks
-     - test planned
+     - passes: workload, top-bench.3 (52 cycles between successive accepts)
    * - DR-8
      - A ``qry_data`` register inside ``u_slice_0`` has at least 420 ps of clock
        latency at SS, so with a minimum input delay of 0 its hold slack is
@@ -102,30 +113,34 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        insertion delay. The slice's port budgets come from its worst placement.
      - Clock report of the port registers at every corner, flat timing of every
        port
-     - open
+     - open: flat timing of the routed top passes every port (setup +9.1 ps at
+       SS, hold +7.2 ps at FF). The port-register clock report waits for
+       ongole_cle.1.
    * - DR-9
      - The issue hold counted the beats of whole queries in flight, 49, more
        than the output FIFO holds.
      - lesser
-     - The hold compares the stored beats with the 14 that lane cycles already
+     - The hold compares the stored beats with the 17 that lane cycles already
        started can still deliver, and holds at 15 of 32.
      - gaps (long and random ``corr_ready`` stalls), FIFO overflow assertion
-     - test planned
+     - passes: gaps (seeds 1 and 2), top-bench.3
    * - DR-10
      - The pooling read-back needs read data in the south band, where the fill
        unit sat.
      - lesser
      - The fill and pooling unit sits in the channels beside the macro pins.
-     - Slice floorplan and its congestion map
-     - open
+     - Placement of the fill and pooling unit in the routed slice, and the
+       slice's routing check
+     - passes: cle_slice.4 (1,150 of the 1,154 u_fill cells in channels W and E,
+       0 router violations)
    * - DR-11
      - A register behind a clock gate whose enable is low never sees the
        synchronous reset, and stays unknown in the four-state run.
      - lesser
      - The reset is ORed into every gate's enable.
-     - Four-state reset simulation, with reset applied while the gates are
-       disabled
-     - test planned
+     - Four-state reset check (``make check-reset``), with both resets applied
+       from power-up while every register is unknown
+     - passes: make check-reset on 127fb37 (see below)
    * - DR-12
      - An AHB access during a core-only reset waited out the whole reset.
      - lesser
@@ -133,23 +148,24 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        core reset.
      - core_reset (an access during the reset and one in the first cycle
        after)
-     - test planned
+     - passes: core_reset (seeds 1 and 2), top-bench.3
    * - DR-13
      - After a one-cycle fabric reset while the acknowledge was high, the first
        access could complete on the stale acknowledge.
      - lesser
      - The ``hclk`` side waits for the synchronized acknowledge to be low before
        its first request (see DR-22).
-     - fabric_reset (a short ``hresetn`` pulse mid-access, then an access in the
-       first cycle after)
-     - test planned
+     - fabric_reset, which reads a different register after the reset (see
+       below)
+     - passes: fabric_reset, top-bench.4; a mutant without the wait also
+       passes, because the 8-cycle drain covers the case (see below)
    * - DR-14
      - A stream of fewer than 3,072 beats left the tile in LOADING with no way
        out but a core reset.
      - lesser
      - A LOAD in LOADING or POOLING aborts the fill (see DR-19).
      - abort (a partial fill, LOAD, then a full fill)
-     - test planned
+     - passes: abort, top-bench.3 (a partial fill of 1,214 beats)
    * - DR-15
      - A core reset in mid-fill leaves the encoder holding a beat that the next
        LOAD would take as pixel 0.
@@ -157,29 +173,33 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - The integration notes require the encoder's stream to be restarted
        before LOAD is written.
      - core_reset (a reset in mid-fill, following that rule)
-     - test planned
+     - passes: core_reset (seeds 1 and 2), top-bench.3
    * - DR-16
      - A 10% derate on the typical-only macros is mild beside the standard
        cells' TT-to-SS slowdown of about 1.45.
      - lesser
      - The SDC derates the macros by the cells' measured corner ratios, 1.52
        late at SS and 0.69 early at FF with OCV.
-     - The constraints, their derivation in the specification, the derate
-       check script
-     - test planned
+     - The constraints, their derivation in the specification, and
+       ``make check-derate``, which measures the ratios from the kit's Liberty
+       and checks both SDC files
+     - passes: make check-derate on 127fb37 (largest SS/TT ratio 1.443, smallest
+       FF/TT ratio 0.726)
    * - DR-17
      - Sizing A0 at exactly 48% would leave B0 above it if 48% were a maximum.
      - lesser
      - The target is measured on the routed A0 slice, and B0's change to it is
        reported.
-     - Utilization script on both steppings
-     - open
+     - ``make check-targets`` on both steppings
+     - open: A0 measures 47.8% (cle_slice.4 and make check-targets). B0's figure
+       waits for the B0 slice.
    * - DR-18
      - Scan hops between neighbouring slices cross the top's clock skew.
      - lesser
      - The hops are timed in shift mode at FF and repaired.
-     - Shift-mode hold at FF
-     - open
+     - Shift-mode hold at FF in ``make check-flat-timing``
+     - passes: flat timing of the routed top, shift mode at FF, hold +7.2 ps and
+       0 violating endpoints
    * - DR-19
      - A LOAD written during LOADING restarted the fill at pixel 0 and took a
        beat from the middle of the encoder's stream as pixel 0.
@@ -187,7 +207,7 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - A LOAD in LOADING or POOLING aborts the fill to EMPTY with ``feat_ready``
        low. Software restarts the stream and writes LOAD again.
      - abort
-     - test planned
+     - passes: abort, top-bench.3 (LOAD in LOADING and in POOLING)
    * - DR-20
      - An issue hold during just-in-time admission lets a command arrive before
        the previous query has finished issuing, and a third query then
@@ -195,16 +215,18 @@ second review of the fixed plan. Testbench runs are named by their plusargs
      - serious
      - Each slice scheduler has one pending-command register. ``qry_ready`` stays
        low while an accepted query has not yet started its first lane cycle.
-     - gaps, RTL assertion on the entry written
-     - test planned
+     - gaps, slice assertion on the entry written, intake and scheduler
+       assertions on a waiting command
+     - passes: gaps (seeds 1 and 2), top-bench.3
    * - DR-21
      - An AHB write in the first cycles after ``hresetn`` rose was lost behind
        the two-flop reset synchronizer, with an OKAY response.
      - moderate
      - ``hresetn`` is used directly as the synchronous reset of the ``hclk``
        logic, since AMBA releases it synchronously.
-     - fabric_reset
-     - test planned
+     - fabric_reset (a read in the first cycle after each of three fabric
+       resets)
+     - passes: fabric_reset, top-bench.3
    * - DR-22
      - A fabric reset during a crossing could change the address and data while
        the core captured them, so a write could land in another register.
@@ -213,6 +235,34 @@ second review of the fixed plan. Testbench runs are named by their plusargs
        load only when a request starts. After a fabric reset the interface
        waits 8 ``hclk`` cycles and then for the synchronized acknowledge to be
        low.
-     - fabric_reset. RTL simulation cannot show a half-changed word, so the
-       structure is also checked by the crossing check of sign-off.
-     - test planned
+     - fabric_reset, and the crossing check of sign-off on the load enable of
+       the crossing registers (see below)
+     - open: fabric_reset passes (top-bench.3). The crossing check waits for
+       ongole_cle.1.
+
+Limits of the tests
+-------------------
+
+* DR-11. ``make check-reset`` watches the outputs, the register values read
+  back over AHB, and the ``ps_valid``, ``fill_busy``, ``bc_entry`` and
+  ``bc_origin`` pins of each slice. Other gated registers (FIFO entries, lane
+  buffer slots, reorder slots) are seen only where they reach these.
+* DR-13. The access after the one-cycle fabric reset in fabric_reset now reads
+  BEATS, whose value differs from that of the abandoned read of ID (commit
+  5718207), so an access completed on the stale acknowledge would return the
+  wrong value. A mutant without the fix's wait for the acknowledge to be low
+  still passes every run. After a fabric reset the interface also waits
+  8 ``hclk`` cycles (20 ns), and at the specified clocks the core drops the
+  acknowledge well within that time, so the wait changes nothing that the
+  bench can reach. It matters only for a core clock far below its
+  specification, which no run uses.
+* DR-22. The abandoned write in fabric_reset writes 0 to CTRL. Landing in IRQ or
+  in a read-only register it would change nothing, so the run shows only that
+  CTRL keeps one of its two legal values. The crossing check of sign-off judges
+  that the crossing registers load under a synchronized qualifier. It does not
+  judge data stability or reset domains.
+* The gaps runs do not check latency, because ``corr_ready`` stalls move the
+  first beat. The fixed latency of DR-1 is checked in workload and in the other
+  runs that keep ``corr_ready`` high.
+* fabric_reset runs with one seed, so each of its three fabric resets falls at
+  one point of an access.

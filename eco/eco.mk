@@ -14,6 +14,9 @@ B0_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(B0_VARIANT)
 # per-corner timing of sign-off may take back. The margins are part of each
 # stage's settings, so a new margin runs the ECO again.
 B0_HOLD_MARGIN ?= 4
+# Slew is repaired to 10% inside 120 ps: at 3% two of the top's rerouted
+# nets came out over the limit after the detailed route
+B0_SLEW_MARGIN ?= 10
 B0_SLICE_SETUP_MARGIN ?= 0
 B0_TOP_SETUP_MARGIN ?= 3
 B0_SLICE_SDC ?= $(ECO_DIR)/cle_slice_b0.sdc
@@ -72,7 +75,7 @@ B0_SLICE_INPUTS = $(B0_SLICE_A0)/6_final.odb $(B0_SLICE_A0)/6_final.spef \
 B0_SLICE_SETTINGS = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(B0_SLICE_SDC) \
 	B0_A0_RESULTS=$(B0_SLICE_A0) B0_SDC=$(B0_SLICE_SDC) \
 	B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) B0_SETUP_MARGIN=$(B0_SLICE_SETUP_MARGIN) \
-	"B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
+	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
 B0_SLICE_CHECK_SETTINGS = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(B0_SLICE_SDC) \
 	B0_A0_RESULTS=$(B0_SLICE) B0_SDC=$(B0_SLICE_SDC)
 B0_SLICE_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl VIEWS_SOURCE=6_final \
@@ -113,7 +116,7 @@ B0_TOP_INPUTS = $(B0_TOP_A0)/6_final.odb $(B0_TOP_A0)/6_final.spef \
 B0_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(B0_TOP_SDC) SLICE_VIEWS=$(B0_SLICE) \
 	B0_A0_RESULTS=$(B0_TOP_A0) B0_SDC=$(B0_TOP_SDC) \
 	B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) B0_SETUP_MARGIN=$(B0_TOP_SETUP_MARGIN) \
-	"B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
+	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
 
 B0_TOP_CHECK_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(B0_TOP_SDC) SLICE_VIEWS=$(B0_SLICE) \
 	B0_A0_RESULTS=$(B0_TOP) B0_SDC=$(B0_TOP_SDC)

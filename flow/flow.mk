@@ -163,7 +163,7 @@ image-top: place-top
 image-top-final: final-top
 	$(call flow_image,ongole_cle,6_final,7200,1)
 	IMAGE_DEF=$(call FLOW_RESULTS,ongole_cle)/6_final.def IMAGE_LEFS=$(call FLOW_RESULTS,ongole_cle)/3_place.lefs \
-	IMAGE_FILE=$(FLOW_BUILD)/ongole_cle_final_small.png IMAGE_WIDTH=1200 IMAGE_NETS=0 QT_QPA_PLATFORM=offscreen \
+	IMAGE_FILE=$(FLOW_BUILD)/ongole_cle_final_small.png IMAGE_WIDTH=1600 IMAGE_NETS=1 QT_QPA_PLATFORM=offscreen \
 	$(FLOW_VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/scripts/save_image.tcl
 
 # Paths of one stage of a level, for reading between runs:
