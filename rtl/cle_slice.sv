@@ -82,14 +82,21 @@ module cle_slice (
   end
 
   // Checks act once the reset has been held for eight edges, because the
-  // registers and the reset pipeline feeding reset_n start from any state
-  bit checks_armed;
+  // registers and the reset pipeline feeding reset_n start from any state.
+  // These registers feed only the assertions, so synthesis leaves them out.
+  logic checks_armed = 1'b0;
   wire checks_on = checks_armed && reset_n === 1'b1;
 
-  initial begin
-    checks_armed = 1'b0;
-    repeat (8) @(posedge clk iff reset_n === 1'b0);
-    checks_armed = 1'b1;
+  logic [3:0] reset_edges = 4'd0;
+  always_ff @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_edges <= 4'd0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
   end
 
   // Chains are stitched in layout
