@@ -656,9 +656,13 @@ The strips are sized as follows.
   strips at the centre and keeps clear of each slice's edge straps, inside the
   limit of 12 um.
 
-At RTL freeze the slice outline is recomputed from the measured cell area and
-becomes a goal on the die area of both levels. The slice's floorplan settings
-already derive it in the same way from the synthesized netlist.
+The RTL is frozen. At freeze the routed slice holds 4,315 um\ :sup:`2` of cells
+(sign-off run cle_slice.4) and the routed top 5,840 um\ :sup:`2` of its own
+(ongole_cle.2). With the 107 um\ :sup:`2` of tap cells and the macros, the
+slice's cells fill 47.8% of its core, so the outline stays 167.616 x 200.34 um,
+a die of 33,580 um\ :sup:`2`. The top is 1,445.688 x 255.15 um, a die of
+368,867 um\ :sup:`2`. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 Power grid
 ----------
