@@ -52,5 +52,41 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 4,315
+   * - cle_slice.4
+     - slice, five lanes
+     - sign-off (gatesim open, record written)
+     - +18
+     - 0
+     - +7
+     - 0
+     - 0
+     - 4,315
+   * - ongole_cle.1
+     - top, flow of e61ef10
+     - sign-off, stopped in DRC
+     - -8.8
+     - -0.23 ns
+     - met
+     - 0
+     - not run
+     - 6,709
+   * - trial-t2
+     - top, hold repaired after routing
+     - sign-off --only timing
+     - -3.3
+     - -0.008 ns
+     - -0.2
+     - 0
+     - not run
+     - 5,827
+   * - ongole_cle.2
+     - top, 48f79f1
+     - sign-off (mutants, levels failed)
+     - +12.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 5,840
 
-Records: place-1.rst, cle_slice.rst.
+Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst.

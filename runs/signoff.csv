@@ -1,0 +1,31 @@
+name,figure,value
+cle_slice,bench_latency_cycles,23
+cle_slice,bench_query_cycles,52
+cle_slice,cell_area_um2,4315.13
+cle_slice,core_area_um2,32790.1
+cle_slice,die_area_um2,33580.2
+cle_slice,excepted_endpoints,0
+cle_slice,exceptions,2
+cle_slice,hold_slack_ns,0.006867
+cle_slice,period_ns,0.909
+cle_slice,power_mw,59.2371
+cle_slice,setup_slack_ns,0.018205
+cle_slice,synth_cells,21349
+cle_slice,timed_endpoints,20190
+cle_slice,wire_length_um,335946
+ongole_cle,bench_latency_cycles,23
+ongole_cle,bench_query_cycles,52
+ongole_cle,cell_area_um2,5839.65
+ongole_cle,core_area_um2,365198
+ongole_cle,die_area_um2,368867
+ongole_cle,excepted_endpoints,1876
+ongole_cle,exceptions,10
+ongole_cle,hold_slack_ns,0.013395
+ongole_cle,max_delays_ns,13.409
+ongole_cle,multicycles,3
+ongole_cle,period_ns,0.909
+ongole_cle,power_mw,486.956
+ongole_cle,setup_slack_ns,0.012858
+ongole_cle,synth_cells,22485
+ongole_cle,timed_endpoints,31248
+ongole_cle,wire_length_um,605077
