@@ -8,7 +8,7 @@ cle_slice,excepted_endpoints,0
 cle_slice,exceptions,2
 cle_slice,hold_slack_ns,0.006867
 cle_slice,period_ns,0.909
-cle_slice,power_mw,59.2371
+cle_slice,power_mw,59.2372
 cle_slice,setup_slack_ns,0.018205
 cle_slice,synth_cells,21349
 cle_slice,timed_endpoints,20190
