@@ -7,13 +7,13 @@ specification and the test or run that covers it. DR-19 to DR-22 came from a
 second review of the fixed plan. Testbench runs are named by their plusargs
 (``+test=NAME``), and layout and timing runs are recorded under ``runs/``.
 
-The State column gives the result on the RTL of commit 0f6268a, which the later
-commits have not changed. Testbench results come from sign-off run top-bench.3,
-in which all 11 runs pass with the RTL assertions enabled. Slice layout results
-come from sign-off run cle_slice.4, whose slice RTL is the same. The routed top
-has so far been judged only by the project's own checks
-(``make check-flat-timing`` and ``make check-targets``), because its first whole
-sign-off run, ongole_cle.1, has not finished.
+The State column gives the result on the frozen RTL. Testbench results come
+from sign-off runs top-bench.3 and top-bench.4, in which all 11 runs pass with
+the RTL assertions enabled. Slice layout results come from sign-off runs
+cle_slice.4 and cle_slice.5, and the top's from ongole_cle.2, with the
+project's own checks (``make check-flat-timing``, ``make check-targets``) on the
+same databases. B0 results come from the trial and ECO stages recorded in
+``runs/b0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,8 @@ sign-off run, ongole_cle.1, has not finished.
        120 ps.
      - B0 trial timing run on the first routed A0 top, counting violations
        against 3% of its instances
-     - open: the B0 trial timing run on the routed top has not been run
+     - passes: B0 trial on ongole_cle.2's top, 49 pins over 120 ps at SS and no
+       hold miss, 17 instances to touch against 1,200 (runs/b0.rst)
    * - DR-5
      - With the macros' clock advance sized for 6 ps, the 1,104 macro inputs of
        a slice sit near zero hold slack, and B0's 4 ps more need about 1,104
@@ -79,8 +80,9 @@ sign-off run, ongole_cle.1, has not finished.
      - A0 builds its clock trees to 120 ps and sizes the macro clock advance
        for 10 ps of hold uncertainty.
      - B0 trial timing run on the first routed A0 slice
-     - open: the B0 trial timing run on the layout of cle_slice.4 has not been
-       run
+     - passes: B0 trial on cle_slice.4's slice, hold +3.4 ps at FF with 10 ps,
+       4 pins over 120 ps, 2 instances to touch against 892; clock slew 44 ps
+       (runs/b0.rst)
    * - DR-6
      - LOAD waited until no query was in flight. Under a steady stream each
        query is accepted before the previous one's beats are out, so LOAD never
@@ -113,9 +115,8 @@ sign-off run, ongole_cle.1, has not finished.
        insertion delay. The slice's port budgets come from its worst placement.
      - Clock report of the port registers at every corner, flat timing of every
        port
-     - open: flat timing of the routed top passes every port (setup +9.1 ps at
-       SS, hold +7.2 ps at FF). The port-register clock report waits for
-       ongole_cle.1.
+     - passes: ongole_cle.2 clocks, port registers within 38.8 ps of the mean
+       (limit 45 ps); flat timing setup +17.5 ps (SS), hold +10.9 ps (FF)
    * - DR-9
      - The issue hold counted the beats of whole queries in flight, 49, more
        than the output FIFO holds.
@@ -191,14 +192,14 @@ sign-off run, ongole_cle.1, has not finished.
      - The target is measured on the routed A0 slice, and B0's change to it is
        reported.
      - ``make check-targets`` on both steppings
-     - open: A0 measures 47.8% (cle_slice.4 and make check-targets). B0's figure
-       waits for the B0 slice.
+     - passes: 47.8% in A0 (cle_slice.4) and in B0 (make check-targets on the
+       B0 slice)
    * - DR-18
      - Scan hops between neighbouring slices cross the top's clock skew.
      - lesser
      - The hops are timed in shift mode at FF and repaired.
      - Shift-mode hold at FF in ``make check-flat-timing``
-     - passes: flat timing of the routed top, shift mode at FF, hold +7.2 ps and
+     - passes: flat timing of ongole_cle.2's top, shift mode at FF, hold +10.9 ps and
        0 violating endpoints
    * - DR-19
      - A LOAD written during LOADING restarted the fill at pixel 0 and took a
@@ -237,8 +238,8 @@ sign-off run, ongole_cle.1, has not finished.
        low.
      - fabric_reset, and the crossing check of sign-off on the load enable of
        the crossing registers (see below)
-     - open: fabric_reset passes (top-bench.3). The crossing check waits for
-       ongole_cle.1.
+     - passes: fabric_reset (top-bench.4) and the crossing check of
+       ongole_cle.2 (8 of 8 items); see below for what neither sees
 
 Limits of the tests
 -------------------
