@@ -49,3 +49,29 @@ reset had acted from a random start. They now act only once both resets are
 released (commit 5b96a50); the slice has not been run again since.
 Coverage reached 100% of lines and 97.7% of branches, and mutants 96.7% and
 95.0% in control logic.
+
+Runs 4 to 6
+-----------
+
+The slice's layout has not changed since run 3; rebuilt from the committed
+flow it gives the same DEF and netlist, byte for byte. Runs 4 to 6 followed the
+top's RTL, which the slice's bench runs inside.
+
+Run cle_slice.4 failed gatesim again, on an assertion of the query intake that
+still used the intake's own reset: it fired at time 0 from the random start.
+The intake's and interpolator's assertions now act on ``checks_on`` as the
+others do (0f6268a). The run also wrote the slice's first row of
+``runs/signoff.csv``. Run cle_slice.5 passed all 22 gate-level runs and every
+other check, and failed only on the pending row of gatesim, which had nothing
+left to cover. With the row removed, run cle_slice.6 on a586068 gave the
+slice's first SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS cle_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run 3's: setup +18.2 ps at SS, hold +6.9 ps at FF,
+utilization 47.8%, 59.2 mW, IR drop 0.22%, with coverage of 100% of lines and
+98.1% of branches.
