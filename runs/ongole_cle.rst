@@ -105,3 +105,40 @@ the later builds no longer have. A ``--only parasitics,slack,clocks,electrical``
 run (trial-t2) on the build with hold repaired after routing and gated
 registers kept together passed clocks (16 of 16) and missed setup by 3.3 ps
 and hold by 0.2 ps, which the wider repair margins of e871ece address.
+
+Runs ongole_cle.2 and ongole_cle.3 judged the top of 48f79f1's flow, which
+routes at +17.0 ps in the flow's own report. Run 2 passed 27 checks, timing,
+clocks (port registers within 38.8 ps of the mean), gatesim, DRC and LVS
+among them. It failed mutants, whose RTL reader refused the event control that
+then armed the slice's assertions, and levels, because the slice's last whole
+run predated the RTL. After a586068 and the slice's run cle_slice.6, run 3 on
+the same layout passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS ongole_cle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ongole_cle.3
+   * - Setup WNS at SS
+     - +12.9 ps
+   * - Hold WNS at FF
+     - +13.4 ps
+   * - Port registers from the mean clock arrival
+     - 38.8 ps (limit 45.5 ps)
+   * - Clock latency and skew at SS
+     - 869 ps, 79 ps
+   * - Clock slew at TT
+     - 39 ps
+   * - IR drop (top's share)
+     - 1.16% (limit 2.0%)
+   * - Power of the whole block, workload
+     - 487 mW, 474 mW of it in the macros
+   * - DRC, router violations
+     - 0, 0

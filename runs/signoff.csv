@@ -24,7 +24,7 @@ ongole_cle,hold_slack_ns,0.013395
 ongole_cle,max_delays_ns,13.409
 ongole_cle,multicycles,3
 ongole_cle,period_ns,0.909
-ongole_cle,power_mw,486.956
+ongole_cle,power_mw,486.957
 ongole_cle,setup_slack_ns,0.012858
 ongole_cle,synth_cells,22485
 ongole_cle,timed_endpoints,31248
