@@ -72,12 +72,13 @@ handoff_files = $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v $(1).spef=$(2)/6
 	$(1).final.sdc=$(2)/6_final.sdc \
 	$(if $(filter cle_slice,$(1)),$(1).lef=$(2)/$(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib))
 
-# The B0 constraints read A0's from constraints/, so both go with B0
+# The B0 constraints read A0's from constraints/, so both go with B0, and
+# with them the ECO's note of the instances it added and resized
 handoff_a0 = scripts/handoff.sh $(HANDOFF_DIR)/A0/$(1) A0 $(1) $(call FLOW_STAMPS,$(1)) \
 	$(call handoff_files,$(1),$(call FLOW_RESULTS,$(1))) $(1).sdc=constraints/$(1).sdc
 handoff_b0 = scripts/handoff.sh $(HANDOFF_DIR)/B0/$(1) B0 $(1) $(call FLOW_STAMPS,$(1)) \
 	$(call handoff_files,$(1),$(call HANDOFF_B0_RESULTS,$(1))) $(1).sdc=constraints/$(1).sdc \
-	$(1)_b0.sdc=$(call HANDOFF_B0_SDC,$(1))
+	$(1)_b0.sdc=$(call HANDOFF_B0_SDC,$(1)) $(1)_b0_changes.txt=$(call HANDOFF_B0_RESULTS,$(1))/b0_eco.txt
 
 .PHONY: handoff handoff-a0 handoff-b0
 handoff: handoff-a0
