@@ -92,6 +92,14 @@ on the B0 databases and constraints) passes in both modes: setup +17.1 ps at SS
 and hold +6.9 ps at FF. ``make check-targets`` on the B0 databases passes
 (slice utilization 47.8%, hold buffers 3.0% and 6.6%, no SLVT).
 
-Not yet run: a whole sign-off run of either B0 level. A ``--only`` run of the
-B0 slice's timing, electrical and frozen checks on an earlier B0 database
-passed all nine.
+Sign-off run cle_slice_b0.1 of the B0 slice, with B0's constraints and the
+[frozen] table against A0's routed DEF, passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS cle_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +18.7 ps at SS, hold +6.5 ps at FF with 10 ps of
+uncertainty, 21 instances changed (0.07%: 11 added, 10 resized, none moved),
+utilization 47.8%, clock slew 44 ps.

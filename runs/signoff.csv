@@ -13,6 +13,22 @@ cle_slice,setup_slack_ns,0.018205
 cle_slice,synth_cells,21349
 cle_slice,timed_endpoints,20190
 cle_slice,wire_length_um,335946
+cle_slice_b0,b0_changed_cells,21
+cle_slice_b0,b0_changed_pct,0.0705954
+cle_slice_b0,bench_latency_cycles,23
+cle_slice_b0,bench_query_cycles,52
+cle_slice_b0,cell_area_um2,4315.78
+cle_slice_b0,core_area_um2,32790.1
+cle_slice_b0,die_area_um2,33580.2
+cle_slice_b0,excepted_endpoints,0
+cle_slice_b0,exceptions,2
+cle_slice_b0,hold_slack_ns,0.006476
+cle_slice_b0,period_ns,0.909
+cle_slice_b0,power_mw,59.2386
+cle_slice_b0,setup_slack_ns,0.018716
+cle_slice_b0,synth_cells,21349
+cle_slice_b0,timed_endpoints,20190
+cle_slice_b0,wire_length_um,335973
 ongole_cle,bench_latency_cycles,23
 ongole_cle,bench_query_cycles,52
 ongole_cle,cell_area_um2,5839.65
