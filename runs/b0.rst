@@ -103,3 +103,16 @@ Sign-off run cle_slice_b0.1 of the B0 slice, with B0's constraints and the
 Its figures: setup +18.7 ps at SS, hold +6.5 ps at FF with 10 ps of
 uncertainty, 21 instances changed (0.07%: 11 added, 10 resized, none moved),
 utilization 47.8%, clock slew 44 ps.
+
+Sign-off run ongole_cle_b0.1 of the B0 top, with the B0 slice's views and
+GDS, passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS ongole_cle_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures: setup +12.9 ps at SS, hold +9.3 ps at FF with 10 ps of
+uncertainty, port registers within 39.0 ps of the mean, 47 instances changed
+(0.12%: 6 added, 41 resized, none moved).

@@ -45,3 +45,21 @@ ongole_cle,setup_slack_ns,0.012858
 ongole_cle,synth_cells,22485
 ongole_cle,timed_endpoints,31248
 ongole_cle,wire_length_um,605077
+ongole_cle_b0,b0_changed_cells,47
+ongole_cle_b0,b0_changed_pct,0.117441
+ongole_cle_b0,bench_latency_cycles,23
+ongole_cle_b0,bench_query_cycles,52
+ongole_cle_b0,cell_area_um2,5840.4
+ongole_cle_b0,core_area_um2,365198
+ongole_cle_b0,die_area_um2,368867
+ongole_cle_b0,excepted_endpoints,1876
+ongole_cle_b0,exceptions,10
+ongole_cle_b0,hold_slack_ns,0.009334
+ongole_cle_b0,max_delays_ns,13.409
+ongole_cle_b0,multicycles,3
+ongole_cle_b0,period_ns,0.909
+ongole_cle_b0,power_mw,486.972
+ongole_cle_b0,setup_slack_ns,0.012894
+ongole_cle_b0,synth_cells,22485
+ongole_cle_b0,timed_endpoints,31248
+ongole_cle_b0,wire_length_um,605081
