@@ -88,5 +88,41 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 5,840
+   * - cle_slice.6
+     - slice, a586068
+     - SIGNOFF PASS
+     - +18
+     - 0
+     - +7
+     - 0
+     - 0
+     - 4,315
+   * - ongole_cle.3
+     - top, 48f79f1
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 5,840
+   * - cle_slice_b0.1
+     - B0 slice, 707c981
+     - SIGNOFF PASS
+     - +18.7
+     - 0
+     - +6.5 (10 ps)
+     - 0
+     - 0
+     - 4,316
+   * - ongole_cle_b0.1
+     - B0 top, 707c981
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +9.3 (10 ps)
+     - 0
+     - 0
+     - 5,841
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst.
