@@ -44,8 +44,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, and the RTL ties scan_out low"
-
-# Outline at RTL freeze: 167.616 x 200.34 um (doc/specification.rst, Outline)
-[[goal]]
-figure = "die_area_um2"
-max = 33581

@@ -111,8 +111,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, and the RTL leaves chain 4 unconnected"
-
-# Outline at RTL freeze: 1,445.688 x 255.15 um (doc/specification.rst, Outline)
-[[goal]]
-figure = "die_area_um2"
-max = 368868
