@@ -283,6 +283,18 @@ case-reset:
 	$(call expect_failure,reset_hreadyout,$(CASE_MAKE) check-reset RESET_DIR=$(CASE_DIR)/reset_hreadyout \
 		RESET_RTL="$(patsubst rtl/cle_ahb_if.sv,$(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv,$(TOP_RTL))",RESET CHECK FAIL)
 
+# The bench against a bus interface without the wait for the acknowledge to
+# fall (design review DR-13). Only the runs at the slowest core clock catch
+# it, so they must fail. It runs the whole bench, so check-cases leaves it out.
+case-handshake-wait:
+	@rm -rf $(CASE_DIR)/handshake_no_wait; mkdir -p $(CASE_DIR)/handshake_no_wait
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(CASE_DIR)/handshake_no_wait
+	sed -f tests/cases/handshake_no_wait.sed rtl/cle_ahb_if.sv > $(CASE_DIR)/handshake_no_wait/rtl/cle_ahb_if.sv
+	@if cmp -s rtl/cle_ahb_if.sv $(CASE_DIR)/handshake_no_wait/rtl/cle_ahb_if.sv; then \
+	  echo "CASE FAIL: handshake_no_wait no longer changes the RTL"; exit 1; fi
+	$(call expect_failure,handshake_no_wait,(cd $(CASE_DIR)/handshake_no_wait && signoff run signoff/ongole_cle.toml \
+		-j $(SIGNOFF_CORES) --only bench --out $(abspath $(CASE_DIR))/handshake_no_wait.out),fail run/test=fabric_reset$(comma)seed=2$(comma)period_ns=10)
+
 case-equiv:
 	$(call case_layout,equiv_inverted_output)
 	$(call expect_failure,equiv_inverted_output,$(CASE_MAKE) equiv-slice \

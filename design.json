@@ -68,7 +68,10 @@
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
       "+test=fabric_reset",
-      "+test=registers"
+      "+test=fabric_reset +seed=1 +period_ns=10",
+      "+test=fabric_reset +seed=2 +period_ns=10",
+      "+test=registers",
+      "+test=registers +period_ns=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,8 +158,8 @@ same databases. B0 results come from the trial and ECO stages recorded in
        its first request (see DR-22).
      - fabric_reset, which reads a different register after the reset (see
        below)
-     - passes: fabric_reset, top-bench.4; a mutant without the wait also
-       passes, because the 8-cycle drain covers the case (see below)
+     - passes: fabric_reset at 0.909 ns and at 10 ns with two seeds; without
+       the wait, the runs at 10 ns fail (``make case-handshake-wait``)
    * - DR-14
      - A stream of fewer than 3,072 beats left the tile in LOADING with no way
        out but a core reset.
@@ -248,15 +248,14 @@ Limits of the tests
   back over AHB, and the ``ps_valid``, ``fill_busy``, ``bc_entry`` and
   ``bc_origin`` pins of each slice. Other gated registers (FIFO entries, lane
   buffer slots, reorder slots) are seen only where they reach these.
-* DR-13. The access after the one-cycle fabric reset in fabric_reset now reads
-  BEATS, whose value differs from that of the abandoned read of ID (commit
-  5718207), so an access completed on the stale acknowledge would return the
-  wrong value. A mutant without the fix's wait for the acknowledge to be low
-  still passes every run. After a fabric reset the interface also waits
-  8 ``hclk`` cycles (20 ns), and at the specified clocks the core drops the
-  acknowledge well within that time, so the wait changes nothing that the
-  bench can reach. It matters only for a core clock far below its
-  specification, which no run uses.
+* DR-13. The access after the one-cycle fabric reset in fabric_reset reads
+  BEATS, whose value differs from that of the abandoned read of ID, so an
+  access completed on the stale acknowledge would return the wrong value. At
+  the specified 1.1 GHz the core drops the acknowledge within the 8-cycle wait,
+  so there a bus interface without the wait for the acknowledge to fall passes
+  every run. The crossing is specified down to a 100 MHz core clock, and
+  fabric_reset (seeds 1 and 2) and registers also run at 10 ns. Without the
+  wait, all three fail, and ``make case-handshake-wait`` repeats that.
 * DR-22. The abandoned write in fabric_reset writes 0 to CTRL. Landing in IRQ or
   in a read-only register it would change nothing, so the run shows only that
   CTRL keeps one of its two legal values. The crossing check of sign-off judges
@@ -265,5 +264,5 @@ Limits of the tests
 * The gaps runs do not check latency, because ``corr_ready`` stalls move the
   first beat. The fixed latency of DR-1 is checked in workload and in the other
   runs that keep ``corr_ready`` high.
-* fabric_reset runs with one seed, so each of its three fabric resets falls at
-  one point of an access.
+* fabric_reset runs with one seed at 0.909 ns and two at 10 ns, so each of its
+  three fabric resets falls at three points of an access in all.

@@ -223,7 +223,10 @@ stays high until software clears IRQ.READY or IRQ_EN.
 The registers live in the ``clk`` domain. An access crosses by a four-phase
 handshake, and the AHB interface inserts wait states (``ahb_hreadyout`` low) until
 the access is done. Reads return the register's value at the time the core
-performs the access. Accesses complete in order. A transfer is an address phase
+performs the access. Accesses complete in order. A LOAD takes effect one ``clk``
+cycle after the core performs the write, so with ``clk`` below about 200 MHz
+``qry_ready`` can still be high for one cycle after the bus completes the write.
+``clk`` can run from 100 MHz to 1.1 GHz while ``hclk`` runs at 400 MHz. A transfer is an address phase
 with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY
 transfers get a zero-wait OKAY.
 

@@ -474,6 +474,14 @@ reset edge. The synchronized copy follows within three ``hclk`` cycles (7.5 ns),
 so any acknowledge of an abandoned access has come and gone in about 11 ns,
 well inside the 20 ns of the wait.
 
+The crossing works with ``clk`` anywhere from 100 MHz to 1.1 GHz (10 ns to
+0.909 ns) and ``hclk`` at 400 MHz, so the SoC can throttle the core clock
+without touching the bus. Below about 300 MHz an abandoned acknowledge can
+outlast the 8-cycle wait, and only the wait for the synchronized acknowledge to
+be low then holds the next request back. The handshake itself sets no lower
+limit. 100 MHz is the slowest clock that the testbench runs (fabric_reset with
+two seeds and registers, each at 10 ns).
+
 Clock gating
 ------------
 
