@@ -398,6 +398,8 @@ signoff-build:
 	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory gds-top
 
-# One whole sign-off run of a configuration, signoff/NAME.toml
+# One whole sign-off run of a configuration, signoff/NAME.toml. Give
+# SIGNOFF_RUN_ARGS=--record to write the runs' figures to runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?=
 signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$* $(SIGNOFF_RUN_ARGS)
