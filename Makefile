@@ -55,22 +55,29 @@ signoff-bench:
 check-derate:
 	tclsh scripts/macro_derate.tcl -check constraints/cle_slice.sdc constraints/ongole_cle.sdc
 
-# Hand-off views of each level, as the results stand: the flow's GDS, final
-# netlist and SPEF, the slice's LEF and its Liberty at each corner, and the
-# constraints (the committed file and the flow's 6_final.sdc), with a manifest
-# of checksums, sources and the commit, under HANDOFF_DIR/STEPPING/LEVEL. It
-# builds nothing. B0 (eco/eco.mk) writes its results to the flow's variant b0
-# beside A0's base: make handoff copies them once they are there and reports
-# what is absent, and make handoff-b0 fails on it.
+# Hand-off views
+# Each level of each stepping goes to HANDOFF_DIR/STEPPING/LEVEL with a
+# manifest of checksums, sources and the commit: A0 from the flow's variant
+# base, B0 from eco/eco.mk's variant b0. make handoff first runs the view
+# stages on the routed levels as they stand, with the layout targets marked
+# done (make -o) so that no level is laid out again, then copies every level
+# and stepping. A missing file is named and fails the target.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LEVELS = cle_slice ongole_cle
 HANDOFF_B0_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/b0
 HANDOFF_B0_SDC = $(if $(filter cle_slice,$(1)),$(or $(B0_SLICE_SDC),eco/cle_slice_b0.sdc),$(or $(B0_TOP_SDC),eco/ongole_cle_b0.sdc))
+HANDOFF_LAYOUT = final-slice final-top $(if $(ECO_MK),b0-slice b0-top)
+HANDOFF_VIEWS = abstract-slice sdc-slice abstract-top sdc-top \
+	$(if $(ECO_MK),b0-views-slice b0-sdc-slice b0-views-top b0-sdc-top)
 
 # NAME=SOURCE pairs of a level: $(call handoff_files,LEVEL,RESULTS)
-handoff_files = $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v $(1).spef=$(2)/6_final.spef \
-	$(1).final.sdc=$(2)/6_final.sdc \
-	$(if $(filter cle_slice,$(1)),$(1).lef=$(2)/$(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib))
+# ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
+# are copies of the flow's one extraction (6_final.spef) under each corner's
+# name.
+handoff_files = $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v $(1).lef=$(2)/$(1).lef \
+	$(foreach corner,slow typical fast,$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib) \
+	$(foreach corner,slow typical fast,$(1)_$(corner).spef=$(2)/6_final.spef) \
+	$(foreach mode,func shift,$(1)_$(mode).sdc=$(2)/$(1)_$(mode).sdc) $(1).final.sdc=$(2)/6_final.sdc
 
 # The B0 constraints read A0's from constraints/, so both go with B0, and
 # with them the ECO's note of the instances it added and resized
@@ -80,16 +87,24 @@ handoff_b0 = scripts/handoff.sh $(HANDOFF_DIR)/B0/$(1) B0 $(1) $(call FLOW_STAMP
 	$(call handoff_files,$(1),$(call HANDOFF_B0_RESULTS,$(1))) $(1).sdc=constraints/$(1).sdc \
 	$(1)_b0.sdc=$(call HANDOFF_B0_SDC,$(1)) $(1)_b0_changes.txt=$(call HANDOFF_B0_RESULTS,$(1))/b0_eco.txt
 
-.PHONY: handoff handoff-a0 handoff-b0
-handoff: handoff-a0
-	@for level in $(HANDOFF_LEVELS); do \
-	  if [ -f $(FLOW_BUILD)/$$level/results/asap7/$$level/b0/6_final.gds ]; then \
-	    $(MAKE) --no-print-directory handoff-b0 HANDOFF_LEVELS=$$level || \
-	      echo "handoff: B0 $$level incomplete, left out; make handoff-b0 fails on it"; \
-	  else \
-	    echo "handoff: B0 $$level absent (no $(FLOW_BUILD)/$$level/results/asap7/$$level/b0/6_final.gds), left out"; \
-	  fi; \
-	done
+.PHONY: handoff handoff-views handoff-a0 handoff-b0
+handoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory handoff-a0 || failed="$$failed A0"; \
+	$(MAKE) --no-print-directory handoff-b0 || failed="$$failed B0"; \
+	if [ -n "$$failed" ]; then echo "handoff FAILED:$$failed"; exit 1; fi; \
+	echo "handoff: A0 and B0 of $(HANDOFF_LEVELS) in $(HANDOFF_DIR)"
+
+# One make call a target, in order, so that the top's views follow the
+# slice's and a failed stage does not stop the others
+handoff-views:
+	@failed=""; \
+	for target in $(HANDOFF_VIEWS); do \
+	  echo "handoff: views, make $$target"; \
+	  $(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_LAYOUT)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: view stages failed:$$failed"; exit 1; fi
 
 # Every level runs, so that the report names all that is missing
 handoff-a0:

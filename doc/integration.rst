@@ -172,32 +172,66 @@ pin, with the block's clock tree included.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools.
-None is committed.
+``make handoff`` writes the views of both levels (``cle_slice`` and
+``ongole_cle``) for both steppings into ``build/handoff/STEPPING/LEVEL``. A0 is
+the first stepping, and B0 the ECO stepping that ``eco/eco.mk`` builds from it.
+The target takes the routed levels as they stand and never lays them out
+again, so you run the layout and the ECO first (``make gds-slice abstract-slice
+gds-top`` and ``make b0-slice b0-top``). It writes the LEF, Liberty and
+mode constraints where they are missing or out of date, and then copies every
+view. A missing file fails the target, which names the file. None of the views
+is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+     - Stepping
+   * - ``LEVEL.gds``
      - Layout, with the eight slices merged into the top
-   * - LEF
+     - A0 and B0
+   * - ``LEVEL.lef``
      - Abstract with pins, obstructions and the supply straps
-   * - Liberty
-     - Timing at the slow and the fast corner, each written alone
-   * - Netlist
+     - A0 and B0
+   * - ``LEVEL.v``
      - Verilog after layout, with scan
-   * - SPEF
-     - Extracted parasitics at each corner
-   * - SDC
-     - Constraints of each mode
+     - A0 and B0
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing at each corner, each corner written in a session of its own
+     - A0 and B0
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Extracted parasitics. ASAP7 has one set of extraction rules, so the
+       three files are copies of the layout's one extraction.
+     - A0 and B0
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, as a session on the routed level reads them
+     - A0 and B0
+   * - ``LEVEL.sdc``
+     - The committed constraints of A0 (``constraints/LEVEL.sdc``)
+     - A0 and B0
+   * - ``LEVEL.final.sdc``
+     - Constraints of the layout, with ``scan_en`` free at the functional
+       clocks
+     - A0 and B0
+   * - ``LEVEL_b0.sdc``
+     - B0's constraints, which read ``LEVEL.sdc`` and set 10 ps of hold
+       uncertainty and a 120 ps transition limit
+     - B0
+   * - ``LEVEL_b0_changes.txt``
+     - Instances that the ECO added and resized
+     - B0
+   * - ``manifest.tsv``
+     - Checksum and source of each file, the commit and the flow's stamps
+     - A0 and B0
 
-Each view exists for both levels (``cle_slice`` and ``ongole_cle``) and for both
-steppings (A0 and B0). You need the top's views for the SoC, and the slice's for
-flat timing. Both Liberty views are written from constraints without the
-driving cells, so that no arc includes a driver's delay. Timing through the
-SRAM macros rests on their typical-only model and is an estimate.
+In B0 every view is written from the B0 layout, and the mode constraints from
+``LEVEL_b0.sdc``. You need the top's views for the SoC, and the slice's for
+flat timing. The Liberty views are written from constraints without the
+driving cells, so that no arc includes a driver's delay. The mode constraints
+keep the driving cells and are written with the slow and fast corners loaded,
+so they hold the memories' derates of both. Timing through the SRAM macros
+rests on their typical-only model and is an estimate.
 
 Scan
 ----

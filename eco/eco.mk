@@ -81,7 +81,7 @@ B0_SLICE_CHECK_SETTINGS = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(B0_SLI
 B0_SLICE_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl VIEWS_SOURCE=6_final \
 	SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(B0_SLICE_SDC)
 
-.PHONY: b0-trial-slice b0-slice b0-views-slice b0-trial-top b0-top
+.PHONY: b0-trial-slice b0-slice b0-views-slice b0-sdc-slice b0-trial-top b0-top b0-views-top b0-sdc-top
 b0-trial-slice:
 	$(call b0_stage,cle_slice,trial_slow,$(B0_SLICE_INPUTS) $(ECO_DIR)/b0_trial.tcl,do-b0-tcl CORNERS=slow B0_SCRIPT=$(ECO_DIR)/b0_trial.tcl B0_LOG=b0_trial_slow B0_REPORT=$(B0_SLICE)/b0_trial_slow.txt $(B0_SLICE_SETTINGS),b0_trial_slow.txt,$(B0_SLICE)/b0_trial_slow.txt,$(B0_TRIAL_SECTIONS))
 	$(call b0_stage,cle_slice,trial_fast,$(B0_SLICE_INPUTS) $(ECO_DIR)/b0_trial.tcl,do-b0-tcl CORNERS=fast B0_SCRIPT=$(ECO_DIR)/b0_trial.tcl B0_LOG=b0_trial_fast B0_REPORT=$(B0_SLICE)/b0_trial_fast.txt $(B0_SLICE_SETTINGS),b0_trial_fast.txt,$(B0_SLICE)/b0_trial_fast.txt,$(B0_TRIAL_SECTIONS))
@@ -101,6 +101,30 @@ b0-views-slice: b0-slice
 	$(call b0_stage,cle_slice,views_slow,$(B0_SLICE_STAMPS)/b0_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=slow $(B0_SLICE_VIEWS_SETTINGS),cle_slice_slow.lib)
 	$(call b0_stage,cle_slice,views_typical,$(B0_SLICE_STAMPS)/b0_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=typical $(B0_SLICE_VIEWS_SETTINGS),cle_slice_typical.lib)
 	$(call b0_stage,cle_slice,views_fast,$(B0_SLICE_STAMPS)/b0_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=fast $(B0_SLICE_VIEWS_SETTINGS),cle_slice_fast.lib)
+
+# Hand-off views of B0 that the ECO itself does not need: the constraints of
+# each mode at both levels, and the top's LEF and Liberty, one corner a
+# session. The top's stages are below.
+B0_SLICE_SDC_INPUTS = $(B0_SLICE_STAMPS)/b0_final $(B0_SLICE_SDC) $(FLOW_ROOT)/constraints/cle_slice.sdc $(MODES_SCRIPT)
+B0_SLICE_SDC_SETTINGS = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(B0_SLICE_SDC)
+b0-sdc-slice: b0-slice
+	$(call b0_stage,cle_slice,sdc_func,$(B0_SLICE_SDC_INPUTS),$(call modes_settings,func) $(B0_SLICE_SDC_SETTINGS),cle_slice_func.sdc)
+	$(call b0_stage,cle_slice,sdc_shift,$(B0_SLICE_SDC_INPUTS),$(call modes_settings,shift) $(B0_SLICE_SDC_SETTINGS),cle_slice_shift.sdc)
+
+B0_TOP_VIEW_INPUTS = $(B0_TOP_STAMPS)/b0_final $(TOP_VIEWS_SCRIPTS) $(B0_SLICE_VIEW_FILES)
+B0_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(B0_TOP_SDC) SLICE_VIEWS=$(B0_SLICE)
+b0-views-top: b0-top
+	$(call b0_stage,ongole_cle,views_slow,$(B0_TOP_VIEW_INPUTS),do-views CORNERS=slow $(B0_TOP_VIEWS_SETTINGS),ongole_cle_slow.lib)
+	$(call b0_stage,ongole_cle,views_typical,$(B0_TOP_VIEW_INPUTS),do-views CORNERS=typical $(B0_TOP_VIEWS_SETTINGS),ongole_cle_typical.lib)
+	$(call b0_stage,ongole_cle,views_fast,$(B0_TOP_VIEW_INPUTS),do-views CORNERS=fast $(B0_TOP_VIEWS_SETTINGS),ongole_cle_fast.lib)
+
+B0_TOP_SDC_INPUTS = $(B0_TOP_STAMPS)/b0_final $(B0_TOP_SDC) $(FLOW_ROOT)/constraints/ongole_cle.sdc $(MODES_SCRIPT) \
+	$(B0_SLICE_VIEW_FILES)
+B0_TOP_SDC_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(B0_TOP_SDC) SLICE_VIEWS=$(B0_SLICE)
+b0-sdc-top: b0-top
+	$(call b0_stage,ongole_cle,sdc_func,$(B0_TOP_SDC_INPUTS),$(call modes_settings,func) $(B0_TOP_SDC_SETTINGS),ongole_cle_func.sdc)
+	$(call b0_stage,ongole_cle,sdc_shift,$(B0_TOP_SDC_INPUTS),$(call modes_settings,shift) $(B0_TOP_SDC_SETTINGS),ongole_cle_shift.sdc)
 
 # Top
 # The B0 top reads the B0 slice's views and GDS, whose content is in its

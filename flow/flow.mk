@@ -73,7 +73,7 @@ SLICE_FLOORPLAN = $(SLICE_CONFIG) $(FLOORPLAN_SCRIPTS) \
 	$(addprefix $(FLOW_DIR)/scripts/,slice_macros.tcl slice_pins.tcl slice_pdn.tcl)
 
 .PHONY: import-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice \
-	gds-slice abstract-slice image-slice
+	gds-slice abstract-slice sdc-slice image-slice
 import-slice:
 	$(call flow_stage,cle_slice,import,$(SLICE_NETLIST) $(SLICE_SDC) $(FLOW_CONSTRAINTS) $(SLICE_CONFIG),do-yosys do-1_synth $(SLICE_SETTINGS),1_synth.odb)
 
@@ -108,6 +108,14 @@ abstract-slice: final-slice
 	$(call flow_stage,cle_slice,views_typical,$(SLICE_STAMPS)/final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=typical $(SLICE_VIEWS_SETTINGS),cle_slice_typical.lib)
 	$(call flow_stage,cle_slice,views_fast,$(SLICE_STAMPS)/final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=fast $(SLICE_VIEWS_SETTINGS),cle_slice_fast.lib)
 
+# Constraints of each mode for the hand-off, as a session on the routed level
+# reads them (LEVEL_func.sdc, LEVEL_shift.sdc)
+MODES_SCRIPT = $(FLOW_DIR)/scripts/write_modes.tcl
+modes_settings = run RUN_SCRIPT=$(MODES_SCRIPT) RUN_LOG_NAME_STEM=sdc_$(1) SDC_MODE=$(1)
+sdc-slice: final-slice
+	$(call flow_stage,cle_slice,sdc_func,$(SLICE_STAMPS)/final $(SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,func) $(SLICE_SETTINGS),cle_slice_func.sdc)
+	$(call flow_stage,cle_slice,sdc_shift,$(SLICE_STAMPS)/final $(SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,shift) $(SLICE_SETTINGS),cle_slice_shift.sdc)
+
 image-slice: final-slice
 	$(call flow_image,cle_slice,6_final,1600,1)
 
@@ -128,7 +136,8 @@ TOP_GRT_SCRIPTS = $(GRT_SCRIPTS) $(FLOW_DIR)/scripts/top_pre_grt.tcl
 TOP_ROUTE_SCRIPTS = $(patsubst POST_DETAIL_ROUTE_TCL=%,%,$(filter POST_DETAIL_ROUTE_TCL=%,$(TOP_LAYOUT_SETTINGS)))
 TOP_FINAL_SCRIPTS =
 
-.PHONY: import-top floorplan-top place-top cts-top grt-top route-top final-top gds-top image-top image-top-final
+.PHONY: import-top floorplan-top place-top cts-top grt-top route-top final-top gds-top abstract-top sdc-top \
+	image-top image-top-final
 import-top:
 	$(call flow_stage,ongole_cle,import,$(TOP_NETLIST) $(TOP_SDC) $(FLOW_CONSTRAINTS) $(TOP_CONFIG) $(SLICE_VIEW_FILES),do-yosys do-1_synth $(TOP_SETTINGS),1_synth.odb)
 
@@ -155,6 +164,21 @@ final-top: route-top
 # The merge takes the slice's GDS for its eight instances
 gds-top: final-top
 	$(call flow_stage,ongole_cle,gds,$(TOP_STAMPS)/final $(TOP_CONFIG) $(SLICE_RESULTS)/6_final.gds,do-gds $(TOP_SETTINGS),6_final.gds)
+
+# Views of the routed top for the SoC, one corner a session as for the slice,
+# from the top's extracted wires and the slice's view at the same corner. The
+# top's settings have no typical libraries, so write_top_views.tcl gives that
+# corner the kit's typical cells and the slice's typical view.
+TOP_VIEWS_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,write_top_views.tcl write_views.tcl)
+TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final $(TOP_SETTINGS)
+abstract-top: final-top
+	$(call flow_stage,ongole_cle,views_slow,$(TOP_STAMPS)/final $(TOP_VIEWS_SCRIPTS) $(SLICE_VIEW_FILES),do-views CORNERS=slow $(TOP_VIEWS_SETTINGS),ongole_cle_slow.lib)
+	$(call flow_stage,ongole_cle,views_typical,$(TOP_STAMPS)/final $(TOP_VIEWS_SCRIPTS) $(SLICE_VIEW_FILES),do-views CORNERS=typical $(TOP_VIEWS_SETTINGS),ongole_cle_typical.lib)
+	$(call flow_stage,ongole_cle,views_fast,$(TOP_STAMPS)/final $(TOP_VIEWS_SCRIPTS) $(SLICE_VIEW_FILES),do-views CORNERS=fast $(TOP_VIEWS_SETTINGS),ongole_cle_fast.lib)
+
+sdc-top: final-top
+	$(call flow_stage,ongole_cle,sdc_func,$(TOP_STAMPS)/final $(TOP_SDC) $(MODES_SCRIPT) $(SLICE_VIEW_FILES),$(call modes_settings,func) $(TOP_SETTINGS),ongole_cle_func.sdc)
+	$(call flow_stage,ongole_cle,sdc_shift,$(TOP_STAMPS)/final $(TOP_SDC) $(MODES_SCRIPT) $(SLICE_VIEW_FILES),$(call modes_settings,shift) $(TOP_SETTINGS),ongole_cle_shift.sdc)
 
 image-top: place-top
 	$(call flow_image,ongole_cle,3_place,7200)
