@@ -334,6 +334,41 @@ case-flat-timing:
 	$(call expect_failure,slice_cell_missing,$(CASE_MAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 		FLAT_TOP_NETLIST=$(CASE_DIR)/slice_cell_missing.v FLAT_DIR=$(CASE_DIR)/slice_cell_missing,link FAIL: .*u_slice_3 \(cle_slice_missing\))
 
+# Figures for chip-level layout, as tables that doc/integration.rst includes:
+# the routed top's outline, pins, supply straps and layers, the IR drop of
+# both sign-off runs, and the clock pins and insertion delay, timed flat from
+# the runs' netlists and parasitics with one session for each corner. It
+# builds nothing, and fails on any report or figure it cannot read.
+PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice.6
+PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle.3
+PHYSICAL_TOP_DB ?= $(call FLOW_RESULTS,ongole_cle)/6_final.odb
+PHYSICAL_SLICE_LEF ?= $(call FLOW_RESULTS,cle_slice)/cle_slice.lef
+PHYSICAL_SDC ?= constraints/ongole_cle.sdc
+PHYSICAL_CORNERS ?= SS TT FF
+PHYSICAL_THREADS ?= 3
+PHYSICAL_DIR ?= $(CHECK_DIR)/physical
+PHYSICAL_TABLES ?= doc/physical_figures.rst
+PHYSICAL_SESSION = $(OPENROAD_EXE) -exit -no_init -threads $(PHYSICAL_THREADS)
+
+.PHONY: physical-figures
+physical-figures:
+	@mkdir -p $(PHYSICAL_DIR)
+	rm -f $(PHYSICAL_DIR)/*.tsv
+	PHYSICAL_STEP=layout PHYSICAL_TOP_DB=$(PHYSICAL_TOP_DB) PHYSICAL_ABSTRACT=$(PHYSICAL_DIR)/ongole_cle.lef \
+	PHYSICAL_OUTPUT=$(PHYSICAL_DIR)/layout.tsv $(PHYSICAL_SESSION) scripts/physical_figures.tcl 2>&1 \
+		| tee $(PHYSICAL_DIR)/layout.log
+	@for corner in $(PHYSICAL_CORNERS); do \
+	  echo "physical figures: corner $$corner, log $(PHYSICAL_DIR)/latency.$$corner.log"; \
+	  PHYSICAL_STEP=latency PHYSICAL_CORNER=$$corner SDC_MODE=func PHYSICAL_OUTPUT=$(PHYSICAL_DIR)/latency.$$corner.tsv \
+	  PHYSICAL_TOP_RUN=$(PHYSICAL_TOP_RUN) PHYSICAL_SLICE_RUN=$(PHYSICAL_SLICE_RUN) PHYSICAL_SDC=$(PHYSICAL_SDC) \
+	  $(PHYSICAL_SESSION) scripts/physical_figures.tcl 2>&1 | tee $(PHYSICAL_DIR)/latency.$$corner.log; \
+	done
+	python3 scripts/physical_figures.py --slice-run $(PHYSICAL_SLICE_RUN) --top-run $(PHYSICAL_TOP_RUN) \
+		--top-db $(PHYSICAL_TOP_DB) --slice-lef $(PHYSICAL_SLICE_LEF) --sdc $(PHYSICAL_SDC) \
+		--layout $(PHYSICAL_DIR)/layout.tsv \
+		--latency $(foreach corner,$(PHYSICAL_CORNERS),$(corner)=$(PHYSICAL_DIR)/latency.$(corner).tsv) \
+		--output $(PHYSICAL_TABLES)
+
 # Continuous integration: the testbench with its mutants and coverage (from
 # RTL freeze on), both levels' synthesis, the slice placed in a build folder
 # of its own, and the checks on it

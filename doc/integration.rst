@@ -169,6 +169,98 @@ carries more. The port registers lie within 45 ps of the block's mean clock
 arrival at every corner. The Liberty view times each port from the block's clock
 pin, with the block's clock tree included.
 
+Physical integration
+--------------------
+
+You place the block as one hard macro, ``ongole_cle``. The tables in this
+section are written by ``make physical-figures`` from the sign-off runs of the
+slice and the top and from the routed top's database, and each table names the
+run it comes from. After a new sign-off run, run the target again with
+``PHYSICAL_SLICE_RUN`` and ``PHYSICAL_TOP_RUN`` naming the new run folders. For
+B0, also set ``PHYSICAL_TOP_DB``, ``PHYSICAL_SLICE_LEF`` and ``PHYSICAL_SDC`` to
+B0's database, slice LEF and constraints. B0 keeps A0's outline, pins and
+supply pins, because its ECO moved no cell.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: outline
+   :end-before: .. figures: end
+
+Every signal pin lies on an edge of the die. The table groups the ports by the
+prefix of their names, and gives the pin centres in um along the edge, from the
+lower left corner.
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: pins
+   :end-before: .. figures: end
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The block has one supply, always on. Its supply pins, VDD and VSS, are the
+top's straps listed below, and the chip's grid must land on them. The top's
+IR-drop analysis feeds the block through exactly these pin shapes.
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: supply
+   :end-before: .. figures: end
+
+The static IR drop is measured in two parts. The top's analysis runs from the
+supply pins to the top's cells and the slices' pins, and each slice's analysis
+runs from the slice's own pins to its cells. Their sum bounds the drop from the
+block's supply pins to any cell, against the limit of the two shares that
+``signoff/cle_slice.limits.toml`` and ``signoff/ongole_cle.limits.toml`` set.
+The drop of the chip's grid down to the block's pins is the SoC's own and adds
+to the sum, so budget the chip's grid above it. The grid is checked with each
+of the 64 SRAM macros drawing 3 mW, their power when read every cycle.
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: ir
+   :end-before: .. figures: end
+
+Clock pins and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock pin drives one buffer of the block's clock tree. The input
+capacitance is that buffer's pin and the wire to it, from the lower to the
+higher of its rise and fall values. The slew is the one that the block was
+signed off with, from the driving cell named in the table. Keep the chip's
+transition at each clock pin within the limit.
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: clock-pins
+   :end-before: .. figures: end
+
+Insertion delay is the clock's arrival at a register's clock pin, counted from
+the block's clock pin and taken midway between the early and the late arrival,
+as sign-off takes it. The top is timed flat with all eight slices as their
+routed netlists and parasitics, so every register inside the slices counts on
+its own, not through the slices' Liberty model. SRAM macros and clock gates are
+no sinks of the tree and are left out. Give the chip's clock tree the mean of
+all registers as the insertion delay of each clock pin, and count the spread
+from min to max as the block's own skew. The port budgets in *Clocks and
+constraints* count from the mean of the top's registers, which is the clock
+arrival that sign-off reports.
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: insertion-delay
+   :end-before: .. figures: end
+
+Blockages
+~~~~~~~~~
+
+The slice's LEF, and an abstract of the top that the target writes from the
+routed database the way the flow writes the slice's, obstruct the whole outline
+on every layer that they use. Route the chip's signals over the block only on
+the layers that the table leaves free, and keep them clear of the chip's own
+grid where it comes down to the block's supply straps.
+
+.. include:: physical_figures.rst
+   :start-after: .. figures: layers
+   :end-before: .. figures: end
+
 Hand-off views
 --------------
 
@@ -260,13 +352,3 @@ flops have only an inverted output, so every stage inverts the shifted data.
 Read the chains' order and length from the hand-off netlist. ``scan_en`` is
 timed at 30% of the period and also opens every clock gate. It must be held low
 in functional operation.
-
-Power
------
-
-The block has one supply, always on. Its supply pins, VDD and VSS, are the top's
-M7 straps over the slices, where the chip's grid lands. The static IR-drop limit
-of 3% covers the drop from those pins to the cells, 2.0% in the top and 1.0% in
-each slice. The drop of the chip's grid above M7 is the SoC's own and adds to
-it. The grid is checked with each of the 64 SRAM macros drawing 3 mW, their
-power when read every cycle, 192 mW in all.
