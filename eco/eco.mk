@@ -157,3 +157,25 @@ b0-top: b0-views-slice
 	$(call b0_stage,ongole_cle,check_slow,$(B0_TOP_STAMPS)/b0_final $(ECO_DIR)/b0_trial.tcl,do-b0-tcl CORNERS=slow B0_STRICT=1 B0_SCRIPT=$(ECO_DIR)/b0_trial.tcl B0_LOG=b0_check_slow B0_REPORT=$(B0_TOP)/b0_check_slow.txt $(B0_TOP_CHECK_SETTINGS),b0_check_slow.txt,$(B0_TOP)/b0_check_slow.txt,$(B0_TRIAL_SECTIONS))
 	$(call b0_stage,ongole_cle,check_fast,$(B0_TOP_STAMPS)/b0_final $(ECO_DIR)/b0_trial.tcl,do-b0-tcl CORNERS=fast B0_STRICT=1 B0_SCRIPT=$(ECO_DIR)/b0_trial.tcl B0_LOG=b0_check_fast B0_REPORT=$(B0_TOP)/b0_check_fast.txt $(B0_TOP_CHECK_SETTINGS),b0_check_fast.txt,$(B0_TOP)/b0_check_fast.txt,$(B0_TRIAL_SECTIONS))
 	@cat $(B0_TOP)/b0_eco.txt | grep -v '_names:'
+
+# Note of B0's changes
+# The runs default to the signed-off ones. make signoff writes new runs under
+# build/signoff, so set the B0_NOTE_*_RUN settings to report those.
+B0_NOTE_RUNS ?= $(FLOW_ROOT)/build/signoff-runs
+B0_NOTE_SLICE_A0_RESULTS ?= $(B0_SLICE_A0)
+B0_NOTE_SLICE_B0_RESULTS ?= $(B0_SLICE)
+B0_NOTE_TOP_A0_RESULTS ?= $(B0_TOP_A0)
+B0_NOTE_TOP_B0_RESULTS ?= $(B0_TOP)
+B0_NOTE_SLICE_A0_RUN ?= $(B0_NOTE_RUNS)/cle_slice.6
+B0_NOTE_SLICE_B0_RUN ?= $(B0_NOTE_RUNS)/cle_slice_b0.1
+B0_NOTE_TOP_A0_RUN ?= $(B0_NOTE_RUNS)/ongole_cle.3
+B0_NOTE_TOP_B0_RUN ?= $(B0_NOTE_RUNS)/ongole_cle_b0.1
+B0_NOTE ?= $(FLOW_ROOT)/doc/b0_changes_list.rst
+
+.PHONY: b0-note
+b0-note:
+	python3 $(ECO_DIR)/b0_note.py --target b0-note --out $(B0_NOTE) \
+	  --level cle_slice $(B0_NOTE_SLICE_A0_RESULTS) $(B0_NOTE_SLICE_B0_RESULTS) \
+	    $(B0_NOTE_SLICE_A0_RUN) $(B0_NOTE_SLICE_B0_RUN) $(FLOW_ROOT)/signoff/cle_slice_b0.toml \
+	  --level ongole_cle $(B0_NOTE_TOP_A0_RESULTS) $(B0_NOTE_TOP_B0_RESULTS) \
+	    $(B0_NOTE_TOP_A0_RUN) $(B0_NOTE_TOP_B0_RUN) $(FLOW_ROOT)/signoff/ongole_cle_b0.toml
