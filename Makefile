@@ -373,9 +373,10 @@ physical-figures:
 # RTL freeze on), both levels' synthesis, the slice placed in a build folder
 # of its own, and the checks on it
 CI_BUILD ?= build/ci
+CI_LOGS = $(CI_BUILD)/logs
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
-CI_SETTINGS = FLOW_BUILD=$(abspath $(CI_BUILD))/flow FLOW_CORES=$(CHECK_THREADS) CHECK_DIR=$(CI_BUILD)/checks \
-	EARLY_OUT=$(CI_BUILD)/signoff
+CI_SETTINGS = LEVEL=cle_slice CI_BUILD=$(CI_BUILD) FLOW_BUILD=$(abspath $(CI_BUILD))/flow \
+	CHECK_DIR=$(CI_BUILD)/checks EARLY_OUT=$(CI_BUILD)/signoff
 CI_STEPS = ci-bench check-reset synth-slice synth-top place-slice check-flow-logs check-floorplan check-scan \
 	check-cases early-slice-placed early-top equiv-slice
 
@@ -383,22 +384,109 @@ CI_STEPS = ci-bench check-reset synth-slice synth-top place-slice check-flow-log
 ci-bench:
 	signoff run signoff/ongole_cle.toml -j $(SIGNOFF_CORES) --out $(CI_BUILD)/signoff/bench --only $(CI_SIGNOFF_ONLY)
 
-# Every step runs, so that one failure does not hide the others
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step LEVEL=cle_slice $(CI_SETTINGS); then \
-	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	    passed=$$((passed + 1)); \
-	  else \
-	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
-	    failed=$$((failed + 1)); \
+# Lanes
+# The lanes run side by side, and the steps of a lane one after another on
+# the lane's threads, which add up to at most CI_CORES. The mutants of
+# ci-bench take longest, so its lane gets most cores. check-scan and
+# check-cases share a lane because both write CHECK_DIR's cell models.
+CI_CORES ?= 15
+CI_LANES = bench slice checks
+CI_LANE_bench = ci-bench
+CI_LANE_slice = synth-slice place-slice equiv-slice
+CI_LANE_checks = check-reset synth-top early-top check-flow-logs check-floorplan check-scan check-cases \
+	early-slice-placed
+CI_THREADS_bench ?= 11
+CI_THREADS_slice ?= 2
+CI_THREADS_checks ?= 2
+ci_threads = SIGNOFF_CORES=$(1) FLOW_CORES=$(1) CHECK_THREADS=$(1) SYNTH_THREADS=$(1) SIM_THREADS=$(1) EQUIV_THREADS=$(1)
+
+# Results that a step reads
+CI_NEEDS_place-slice = synth-slice
+CI_NEEDS_early-top = synth-top
+CI_NEEDS_check-flow-logs = place-slice
+CI_NEEDS_check-floorplan = place-slice
+CI_NEEDS_check-scan = place-slice
+CI_NEEDS_check-cases = place-slice
+CI_NEEDS_early-slice-placed = place-slice
+CI_NEEDS_equiv-slice = place-slice
+
+ci_lane = $(firstword $(foreach lane,$(CI_LANES),$(if $(filter $(1),$(CI_LANE_$(lane))),$(lane))))
+ci_lane_steps = $(filter $(CI_STEPS),$(CI_LANE_$(1)))
+ci_settings = $(CI_SETTINGS) $(call ci_threads,$(CI_THREADS_$(call ci_lane,$(1))))
+
+# Order each lane, then add the steps it waits for
+ci_chain = $(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): ci-step-$(firstword $(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(foreach lane,$(CI_LANES),$(call ci_chain,$(call ci_lane_steps,$(lane))))
+$(foreach step,$(CI_STEPS),$(eval ci-step-$(step): $(addprefix ci-step-,$(filter $(CI_STEPS),$(CI_NEEDS_$(step))))))
+
+# Run one step into CI_LOGS/STEP.log, and its lane, outcome, seconds, start
+# and end into STEP.result. A step whose input did not pass is skipped. The
+# step's own make gets none of the lanes' job slots, so that it keeps to its
+# lane's threads. Under make -n or with CI_PLAN=SECONDS, the step's command
+# goes to its log instead.
+ci-step-%:
+	@mkdir -p $(CI_LOGS); \
+	log=$(CI_LOGS)/$*.log; \
+	for need in $(filter $(CI_STEPS),$(CI_NEEDS_$*)); do \
+	  if [ "$$(cut -d' ' -f2 $(CI_LOGS)/$$need.result 2>/dev/null)" != passed ]; then \
+	    echo "ci: $$(date +%T) $* not run: $$need did not pass"; \
+	    echo "$(call ci_lane,$*) skipped - - -" > $(CI_LOGS)/$*.result; \
+	    exit 0; \
 	  fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	export MAKEFLAGS="$$(echo "$$MAKEFLAGS" | sed -E 's/ -j[0-9]* --jobserver-auth=[^ ]*//')"; \
+	start=$$(date +%s); \
+	echo "ci: $$(date -d @$$start +%T) $* starts on lane $(call ci_lane,$*) ($(CI_THREADS_$(call ci_lane,$*)) threads), log $$log"; \
+	if $(if $(CI_PLAN)$(FLOW_DRY_RUN),echo '$(MAKE) -j1 $* $(call ci_settings,$*)' > $$log && sleep $(or $(CI_PLAN),0), \
+	  $(MAKE) --no-print-directory -j1 $* $(call ci_settings,$*) > $$log 2>&1); then result=passed; else result=FAILED; fi; \
+	end=$$(date +%s); \
+	echo "$(call ci_lane,$*) $$result $$((end - start)) $$(date -d @$$start +%T) $$(date -d @$$end +%T)" \
+	  > $(CI_LOGS)/$*.result; \
+	echo "ci: $$(date -d @$$end +%T) $* $$result in $$((end - start)) s"
+
+# Every step whose inputs passed runs, so that one failure does not hide the
+# others. The end of each failed step's log follows, then the table.
+CI_TAIL ?= 80
+.PHONY: ci ci-plan
+ci:
+	$(foreach step,$(CI_STEPS),$(if $(call ci_lane,$(step)),,$(error ci: $(step) is in none of the lanes $(CI_LANES))))
+	@rm -rf $(CI_LOGS)
+	@threads=$$(( $(foreach lane,$(CI_LANES),$(if $(call ci_lane_steps,$(lane)),$(CI_THREADS_$(lane)) +)) 0 )); \
+	$(foreach lane,$(CI_LANES),$(if $(call ci_lane_steps,$(lane)), \
+	  echo "ci: lane $(lane) on $(CI_THREADS_$(lane)) threads: $(call ci_lane_steps,$(lane))";)) \
+	echo "ci: the lanes take $$threads of $(CI_CORES) cores"; \
+	if [ $$threads -gt $(CI_CORES) ]; then echo "ci: FAILED, too many threads"; exit 1; fi
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(CI_LANES)) ci-steps || true; \
+	wall=$$(( $$(date +%s) - start )); \
+	for step in $(CI_STEPS); do \
+	  case "$$(cut -d' ' -f2 $(CI_LOGS)/$$step.result 2>/dev/null)" in passed|skipped) continue;; esac; \
+	  echo "ci: $$step failed; the last $(CI_TAIL) lines of $(CI_LOGS)/$$step.log:"; \
+	  tail -n $(CI_TAIL) $(CI_LOGS)/$$step.log 2>&1 | sed 's/^/  | /'; \
+	done; \
+	passed=0; failed=0; skipped=0; \
+	printf '%-20s %-7s %-8s %9s %9s %8s\n' step lane result start end seconds; \
+	for step in $(CI_STEPS); do \
+	  lane=- result=FAILED seconds=- started=- ended=-; \
+	  [ ! -f $(CI_LOGS)/$$step.result ] || read -r lane result seconds started ended < $(CI_LOGS)/$$step.result; \
+	  case $$result in \
+	    passed) passed=$$((passed + 1));; \
+	    skipped) skipped=$$((skipped + 1));; \
+	    *) failed=$$((failed + 1));; \
+	  esac; \
+	  printf '%-20s %-7s %-8s %9s %9s %8s\n' $$step $$lane $$result $$started $$ended $$seconds; \
+	done; \
+	echo "ci: the lanes took $$wall s"; \
+	echo "ci: $$passed passed, $$failed failed$$([ $$skipped -eq 0 ] || echo ", $$skipped skipped")"; \
+	test $$((failed + skipped)) -eq 0
+
+.PHONY: ci-steps
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+	@:
+
+# Order of the steps, each one a pause of a second
+ci-plan:
+	@$(MAKE) --no-print-directory ci CI_PLAN=1
 
 # Sign-off of the whole design, outside CI: both levels synthesized, the slice
 # laid out to GDS with its views, the top to GDS, then sign-off whole on the
