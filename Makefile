@@ -20,10 +20,10 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 
-# B0, the ECO stepping, comes with eco/eco.mk from a change of its own: its
-# stages (b0-slice, b0-top) and sign-off configurations
+# Include B0, the ECO stepping, where eco/eco.mk is present
+# Its stages (b0-slice, b0-top) and sign-off configurations
 # (signoff/LEVEL_b0.toml) take part in make signoff only while the file is
-# there. It reads flow/flow.mk's settings, so it comes after it.
+# there. It reads flow/flow.mk's settings, so it is included after it.
 ECO_MK := $(wildcard eco/eco.mk)
 ifneq ($(ECO_MK),)
 include $(ECO_MK)
@@ -57,8 +57,8 @@ check-derate:
 
 # Hand-off views
 # Each level of each stepping goes to HANDOFF_DIR/STEPPING/LEVEL with a
-# manifest of checksums, sources and the commit: A0 from the flow's variant
-# base, B0 from eco/eco.mk's variant b0. make handoff first runs the view
+# manifest of checksums, sources and the commit, A0 from the flow's variant
+# base and B0 from eco/eco.mk's variant b0. make handoff first runs the view
 # stages on the routed levels as they stand, with the layout targets marked
 # done (make -o) so that no level is laid out again, then copies every level
 # and stepping. A missing file is named and fails the target.
@@ -156,10 +156,11 @@ check-targets:
 	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(TARGETS_DESIGN) $(LAYOUT_SESSION) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_LOG)
 	@grep -q '^TARGETS CHECK PASS' $(TARGETS_LOG)
 
-# Flat timing of the routed top: the eight slices linked as the routed
-# slice's netlist, each with its own copy of the slice's SPEF, the top's SPEF,
-# and the top's constraints, one session for each mode and corner. Every
-# session runs, so that one failure does not hide the others.
+# Flat timing of the routed top
+# The eight slices are linked as the routed slice's netlist, each with its own
+# copy of the slice's SPEF, beside the top's SPEF and constraints, in one
+# session for each mode and corner. Every session runs, so that one failure
+# does not hide the others.
 FLAT_SLICE_RESULTS ?= $(call FLOW_RESULTS,cle_slice)
 FLAT_TOP_RESULTS ?= $(call FLOW_RESULTS,ongole_cle)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
@@ -334,11 +335,12 @@ case-flat-timing:
 	$(call expect_failure,slice_cell_missing,$(CASE_MAKE) check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 		FLAT_TOP_NETLIST=$(CASE_DIR)/slice_cell_missing.v FLAT_DIR=$(CASE_DIR)/slice_cell_missing,link FAIL: .*u_slice_3 \(cle_slice_missing\))
 
-# Figures for chip-level layout, as tables that doc/integration.rst includes:
-# the routed top's outline, pins, supply straps and layers, the IR drop of
-# both sign-off runs, and the clock pins and insertion delay, timed flat from
-# the runs' netlists and parasitics with one session for each corner. It
-# builds nothing, and fails on any report or figure it cannot read.
+# Figures for chip-level layout
+# The tables that doc/integration.rst includes give the routed top's outline,
+# pins, supply straps and layers, the IR drop of both sign-off runs, and the
+# clock pins and insertion delay, timed flat from the runs' netlists and
+# parasitics with one session for each corner. The target builds nothing,
+# and fails on any report or figure it cannot read.
 PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice.6
 PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle.3
 PHYSICAL_TOP_DB ?= $(call FLOW_RESULTS,ongole_cle)/6_final.odb
@@ -369,9 +371,10 @@ physical-figures:
 		--latency $(foreach corner,$(PHYSICAL_CORNERS),$(corner)=$(PHYSICAL_DIR)/latency.$(corner).tsv) \
 		--output $(PHYSICAL_TABLES)
 
-# Continuous integration: the testbench with its mutants and coverage (from
-# RTL freeze on), both levels' synthesis, the slice placed in a build folder
-# of its own, and the checks on it
+# Continuous integration
+# CI runs the testbench with its mutants and coverage (from RTL freeze on),
+# the synthesis of both levels, the slice placed in a build folder of its
+# own, and the checks on it.
 CI_BUILD ?= build/ci
 CI_LOGS = $(CI_BUILD)/logs
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -488,16 +491,17 @@ ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 ci-plan:
 	@$(MAKE) --no-print-directory ci CI_PLAN=1
 
-# Sign-off of the whole design, outside CI: both levels synthesized, the slice
-# laid out to GDS with its views, the top to GDS, then sign-off whole on the
-# slice and then the top, one run at a time, and the project's own checks.
-# With eco/eco.mk present, B0 follows: the ECO of the slice and the top, their
-# sign-off runs and B0's flat timing; without it B0 is left out, and said so.
+# Sign-off of the whole design, outside CI
+# Both levels are synthesized, the slice is laid out to GDS with its views,
+# and the top to GDS. Sign-off then runs whole on the slice and then on the
+# top, one run at a time, followed by the project's own checks. With
+# eco/eco.mk present, the ECO of the slice and the top, their sign-off runs
+# and B0's flat timing follow, and without it B0 is left out and said so.
 # The builds stop the target at their first failure, since nothing after them
-# has a layout to judge. The runs and checks all run, so that one failure does
-# not hide the others, and the target fails if any did: those failures are
-# the next work. Every step is a make target of its own, so that make -n
-# signoff prints the plan and runs nothing.
+# has a layout to judge. The runs and checks all run, so that one failure
+# does not hide the others, and the target fails if any did. Every step is a
+# make target of its own, so that make -n signoff prints the plan and runs
+# nothing.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
 SIGNOFF_A0_STEPS = signoff-run-cle_slice signoff-run-ongole_cle \
@@ -528,7 +532,7 @@ signoff: signoff-build
 	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
 	test $$failed -eq 0
 
-# Both levels from their RTL to GDS, in order; a make target a line
+# Build both levels from their RTL to GDS, in order, one make target a line
 signoff-build:
 	$(MAKE) --no-print-directory synth-slice
 	$(MAKE) --no-print-directory synth-top

@@ -8,6 +8,99 @@ query from the correlation link. Software controls the tile through AHB-Lite
 registers. This document gives everything that is visible at the ports and
 registers, and is the reference for the testbench and the reference model.
 
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low
+   * - ``qry_valid``, ``qry_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Query link handshake
+   * - ``qry_data``
+     - in
+     - 576
+     - ``clk``
+     - Query vector and header
+   * - ``corr_valid``, ``corr_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Correlation link handshake
+   * - ``corr_data``
+     - out
+     - 64
+     - ``clk``
+     - Four correlations of a beat
+   * - ``corr_last``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a query
+   * - ``feat_valid``, ``feat_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Feature link handshake
+   * - ``feat_data``
+     - in
+     - 512
+     - ``clk``
+     - One pixel of the tile, 64 channels
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - ``hclk``
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - ``hclk``
+     - AHB-Lite subordinate outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - Interrupt, a level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5, 5
+     - ``clk`` (chains 0 to 3), ``hclk`` (chain 4)
+     - Scan chains
+
 Clocks and resets
 -----------------
 
@@ -69,9 +162,9 @@ high at a rising edge of ``clk`` (the accept edge).
 ``qry_ready`` comes from a register. It is high only in the READY tile state.
 An idle engine in READY holds it high. While a query runs, ``qry_ready`` rises
 so that a query presented at once is accepted 52 cycles after the previous one,
-and its lane cycles follow the previous query's lane cycles without a gap. It falls in
-the cycle after every accept, in the cycle after a LOAD write takes effect, and
-during a core reset. It also stays low while an accepted query has not yet
+and its lane cycles follow the previous query's lane cycles without a gap. It
+falls in the cycle after every accept, in the cycle after a LOAD write takes
+effect, and during a core reset. It also stays low while an accepted query has not yet
 started, which happens only when ``corr_ready`` has held the engine. The source
 must hold ``qry_valid`` and ``qry_data`` until the accept, as usual for a
 valid/ready link. ``qry_ready`` can fall without an accept.
@@ -100,8 +193,9 @@ last correlation of level 0 and the first three of level 1.
 With ``corr_ready`` held high and no gaps on the query link, the latency from
 the accept edge to the first edge at which the query's first beat is presented
 with ``corr_valid`` high is the same for every query, and never more than 24
-cycles. The specification gives the exact figure. While ``corr_ready`` is low the engine holds its bank reads so that its
-32-beat output FIFO never overflows. No beat is lost or repeated, whatever the
+cycles. The specification gives the exact figure. While ``corr_ready`` is low
+the engine holds its bank reads so that its 32-beat output FIFO never
+overflows. No beat is lost or repeated, whatever the
 pattern of ``corr_ready``.
 
 Feature link
@@ -226,8 +320,9 @@ the access is done. Reads return the register's value at the time the core
 performs the access. Accesses complete in order. A LOAD takes effect one ``clk``
 cycle after the core performs the write, so with ``clk`` below about 200 MHz
 ``qry_ready`` can still be high for one cycle after the bus completes the write.
-``clk`` can run from 100 MHz to 1.1 GHz while ``hclk`` runs at 400 MHz. A transfer is an address phase
-with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY
+``clk`` can run from 100 MHz to 1.1 GHz while ``hclk`` runs at 400 MHz. A
+transfer is an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high. IDLE and BUSY
 transfers get a zero-wait OKAY.
 
 Accesses and resets

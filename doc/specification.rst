@@ -235,12 +235,10 @@ that starts on an idle engine, because the previous query's last beats are
 still leaving, and the latency would not be fixed.
 
 The limit of 24 cycles leaves one spare cycle. If the pair sums do not close
-after placement, a register where each pair sum arrives takes it.
-
-A stage added ahead of the slice boundary register
-also lengthens the delay line in the query-vector buffer and raises the
-admission count below by one, because both follow from the cycles between the
-accept and lane cycle 0.
+after placement, a register where each pair sum arrives takes it. A stage added
+ahead of the slice boundary register also lengthens the delay line in the
+query-vector buffer and raises the admission count below by one, because both
+follow from the cycles between the accept and lane cycle 0.
 
 Windows and lane cycles
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,8 +492,8 @@ under the slices take their enable from a register beside each gate (a copy of
 ``feat_ready`` with the reset ORed in), because a gate's clock arrives ahead of
 its registers and leaves no time for a wire from the centre. That copy holds
 the gate open for one cycle after reset, which loads the beat on the port into
-data registers that the slices read only with ``fill_valid``. ``scan_en`` drives the test
-enable (SE), so that shift clocks every register.
+data registers that the slices read only with ``fill_valid``. ``scan_en``
+drives the test enable (SE), so that shift clocks every register.
 
 Scan
 ----
@@ -520,13 +518,13 @@ chain ends on the first stage of a synchronizer.
 Each slice holds four chains, one for each quarter of its width, stitched by
 location, with the chain's ``scan_in`` and ``scan_out`` pins on the north edge
 above its quarter. A hop from one slice to the next runs through the north
-strip. After ``u_slice_7``, each chain runs back west
-through the top's registers of one strip, the north strip's registers shared
-out among chains 0 to 2 and the south strip's given to chain 3, in steps of
-2.7 um along the strip. Every chain therefore ends at the west end, beside its
-``scan_out`` pin, which keeps the pin within its functional-mode budget of 30%
-of the core period. The hops cross the top's clock skew between neighbouring slices, so they
-are timed in shift mode at the FF corner and repaired like any hold path.
+strip. After ``u_slice_7``, each chain runs back west through the top's
+registers of one strip, the north strip's registers shared out among chains 0
+to 2 and the south strip's given to chain 3, in steps of 2.7 um along the
+strip. Every chain therefore ends at the west end, beside its ``scan_out`` pin,
+which keeps the pin within its functional-mode budget of 30% of the core
+period. The hops cross the top's clock skew between neighbouring slices, so
+they are timed in shift mode at the FF corner and repaired like any hold path.
 Synchronous resets need no test control, because in shift each flop takes its
 scan input.
 
@@ -554,8 +552,8 @@ The channels hold the bank scheduler, the address and write data registers and
 the fill and pooling unit beside the macro pins, which keeps the pooling
 read-back short. The read data runs up the channels to the north band, which
 holds the alignment network, the lane buffer, the lanes, the query-vector
-buffer and the partial-sum registers next to the slice's north pins. The narrow south band
-holds the fill port registers.
+buffer and the partial-sum registers next to the slice's north pins. The
+narrow south band holds the fill port registers.
 
 .. list-table::
    :header-rows: 1

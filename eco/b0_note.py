@@ -168,7 +168,7 @@ def read_netlist(path):
             fail(f"{shown(path)}:{line}: cannot parse the statement '{' '.join(statement[:6])}'")
         index = end + 1
     if modules != 1:
-        fail(f"{shown(path)} holds {modules} modules; a flat netlist of one level is expected")
+        fail(f"{shown(path)} holds {modules} modules, not the one of a flat netlist")
     return ports, instances
 
 
@@ -220,6 +220,7 @@ def judged(run, path, what):
 
 
 def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, sources):
+    # Read the ECO's reports
     print(f"b0-note: {level}: reading the ECO's reports in {shown(b0_results)}")
     eco_file = os.path.join(b0_results, "b0_eco.txt")
     eco = read_report(eco_file, ECO_KEYS)
@@ -240,6 +241,7 @@ def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, so
                 fail(f"{shown(path)} timed {report['database']}, not {shown(results)}/6_final.odb")
             reports[stage, corner] = (path, report)
 
+    # Compare the netlists
     print(f"b0-note: {level}: comparing the A0 and B0 netlists")
     lef_list = os.path.join(a0_results, "3_place.lefs")
     lefs, directions = read_lefs(lef_list)
@@ -275,6 +277,7 @@ def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, so
                 result.append(net)
         return result
 
+    # Describe each added and resized instance
     changes = {"added": [], "resized": []}
     for name in found["added"]:
         cell, pins = b0_instances[name]
@@ -293,6 +296,7 @@ def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, so
             "ports": sorted(net for net in pins.values() if port_of(net, ports)),
         })
 
+    # Check the runs' DEFs
     print(f"b0-note: {level}: reading sign-off runs {shown(a0_run_dir)} and {shown(b0_run_dir)}")
     a0_run = read_run(a0_run_dir)
     b0_run = read_run(b0_run_dir)
@@ -311,6 +315,7 @@ def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, so
         fail(f"run {a0_run['label']} judged the B0 DEF ({shown(b0_def)}), not A0's")
     sources.extend([a0_def, b0_def])
 
+    # Collect the frozen items
     with open(need(config), "rb") as handle:
         try:
             keep = tomllib.load(handle).get("frozen", {}).get("keep", [])
@@ -327,6 +332,7 @@ def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, so
         if item not in frozen_items:
             fail(f"run {b0_run['label']} did not judge the frozen item {item} of {shown(config)}")
         frozen.append((literal(item), frozen_items[item]["status"], frozen_items[item].get("text", "")))
+    # Compare the runs' design inputs
     design = {}
     for run in (a0_run, b0_run):
         design[run["label"]] = {key: value for key, value in run["report"]["inputs"].items()
@@ -341,6 +347,7 @@ def level_data(level, a0_results, b0_results, a0_run_dir, b0_run_dir, config, so
     else:
         frozen.append(("RTL and synthesized netlist", "same",
                        f"the {len(design[a0_run['label']])} files of {a0_run['label']}"))
+    # Add the equivalence of the layout netlist
     equiv = {item.get("name"): item for item in b0_run["report"]["checks"].get("equiv", {}).get("items", [])}
     if "outputs" not in equiv or "registers" not in equiv:
         fail(f"run {b0_run['label']} has no equivalence of outputs and registers")
@@ -397,6 +404,7 @@ def write_note(levels, out, target, sources):
         header.append(f"   {digest(path)[:12]}  {shown(path)}")
     header.append("")
 
+    # Write the note's tables
     runs = []
     for data in levels:
         for stepping, run in (("A0", data["a0_run"]), ("B0", data["b0_run"])):
@@ -493,6 +501,7 @@ def write_note(levels, out, target, sources):
                          rows, [24, 19, 19, 19, 19])
     body += part("figures", figures)
 
+    # Replace the note only once it is whole
     os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
     temporary = out + ".tmp"
     with open(temporary, "w") as handle:

@@ -1,12 +1,6 @@
 # Cell models for netlist simulation
 
-# The kit ships models of its RVT cells alone, each file with its own copy of
-# the flop and latch primitives. Write one file that holds every primitive
-# once and every cell in each threshold flavour, with the LVT and SLVT cells
-# copied from their RVT twins, which share their function.
-#
-#   tclsh scripts/cell_models.tcl OUTPUT MODEL...
-
+# Read the arguments
 if {[llength $argv] < 2} {
   puts stderr "usage: cell_models.tcl OUTPUT MODEL..."
   exit 1
@@ -15,6 +9,7 @@ set output [lindex $argv 0]
 set primitives [dict create]
 set modules {}
 
+# Read each model file
 foreach path [lrange $argv 1 end] {
   if {![file exists $path]} {
     puts stderr "cell models: missing $path"
@@ -62,11 +57,17 @@ foreach path [lrange $argv 1 end] {
   }
 }
 
+# Write every primitive once
+# The kit ships models of its RVT cells alone, each file with its own copy of
+# the flop and latch primitives.
 file mkdir [file dirname $output]
 set file [open $output w]
+puts $file "// Written by scripts/cell_models.tcl from the kit's RVT cell models"
 dict for {name block} $primitives {
   puts $file $block
 }
+
+# Copy each RVT cell to its LVT and SLVT twins, which share its function
 set cells 0
 foreach {name block} $modules {
   if {![string match *_ASAP7_75t_R $name]} {

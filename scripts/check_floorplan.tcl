@@ -86,7 +86,7 @@ proc target {item} {
   return [dict get $::level_targets $item]
 }
 
-# Inputs
+# Read the inputs
 set level [require_env CHECK_LEVEL]
 set design [require_env CHECK_DESIGN]
 set config [require_env CHECK_CONFIG]
@@ -120,7 +120,7 @@ set core [$block getCoreArea]
 puts [format "floorplan: %s, die %.3f x %.3f um, %d instances" $level [um [$die dx]] [um [$die dy]] \
   [llength [$block getInsts]]]
 
-# Routing layers
+# Check the routing layers
 set max_layer [setting MAX_ROUTING_LAYER]
 if {$max_layer ne [target max_layer]} {
   fault routing_layers "MAX_ROUTING_LAYER is $max_layer, the target is [target max_layer]"
@@ -140,7 +140,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Port edges
+# Check the edge of each port
 set edge_faults 0
 set edge_count 0
 foreach bterm [$block getBTerms] {
@@ -181,7 +181,7 @@ if {$edge_faults == 0} {
   passed port_edges "$edge_count ports on their edges"
 }
 
-# Utilization of the slice
+# Check the slice's utilization
 if {[dict exists $level_targets utilization]} {
   set cell_area 0.0
   set macro_area 0.0
@@ -206,7 +206,7 @@ if {[dict exists $level_targets utilization]} {
   }
 }
 
-# Rows and cells clear of each macro's halo
+# Check the macro halos
 set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
 set macros {}
@@ -248,7 +248,7 @@ if {$halo_faults == 0} {
     [um $halo_x] [um $halo_y]]
 }
 
-# Macros fixed inside the core, apart, and with their pins on the tracks
+# Check the macros' placement
 set macro_faults 0
 foreach macro $macros {
   set box [$macro getBBox]
@@ -300,7 +300,7 @@ if {$macro_faults == 0} {
   passed macros "[llength $macros] macros fixed inside the core, apart, with their pins on the tracks"
 }
 
-# Supplies: every cell joined to the grid, and the grid in one piece
+# Check the supplies
 set open_supplies {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -331,7 +331,7 @@ if {[llength $supply_nets] == 0} {
   passed supplies "every supply pin on [join $supply_nets { and }], each grid in one piece"
 }
 
-# Bank columns: orientation and the edge that the pins face
+# Check the bank columns
 if {[dict exists $level_targets bank_columns]} {
   set banks {}
   foreach macro $macros {
@@ -379,7 +379,7 @@ if {[dict exists $level_targets bank_columns]} {
   }
 }
 
-# Slices in one row, west to east, and the channels and keep-outs between them
+# Check the slice row
 if {[dict exists $level_targets slices]} {
   set slice_targets [target slices]
   set slices {}
@@ -426,7 +426,7 @@ if {[dict exists $level_targets slices]} {
         incr slice_faults
       }
 
-      # Keep-out over the channel
+      # Find a keep-out over the channel
       set covered 0
       foreach blockage [$block getBlockages] {
         set blockage_box [$blockage getBBox]
@@ -442,7 +442,7 @@ if {[dict exists $level_targets slices]} {
     set previous $slice
   }
 
-  # Slice pins and blockages stay at or below the slice's own top layer
+  # Check the slice's layers
   set slice_master [[ord::get_db] findMaster cle_slice]
   set slice_level [[$tech findLayer [dict get $slice_targets max_layer]] getRoutingLevel]
   foreach mterm [$slice_master getMTerms] {
@@ -467,7 +467,7 @@ if {[dict exists $level_targets slices]} {
       [llength $slices] [dict get $slice_targets orient] $widest [dict get $slice_targets max_layer]]
   }
 
-  # Query and feature bits above and below their own slice
+  # Check the data bits over each slice
   set bit_faults 0
   set offset 0.0
   foreach entry $slices {
@@ -497,7 +497,7 @@ if {[dict exists $level_targets slices]} {
   }
 }
 
-# Scan chains
+# Check the scan flops
 set chain_setting [setting SCAN_CHAINS]
 if {$chain_setting ne [target chains]} {
   fault scan_chains "SCAN_CHAINS is {$chain_setting}, the target is {[target chains]}"
@@ -519,7 +519,7 @@ if {[llength $unscanned] > 0} {
   passed scan_flops "all $registers registers are scan flops"
 }
 
-# Chain count against the scan ports
+# Count the chains against the scan ports
 set chain_count 0
 foreach {clock chains} [target chains] {
   incr chain_count [llength $chains]
@@ -529,7 +529,7 @@ if {$port_count != $chain_count} {
   fault scan_chains "$port_count scan_in ports for $chain_count chains"
 }
 
-# Each chain from its scan_in to its scan_out on one clock
+# Trace each chain on its clock
 set on_chain [dict create]
 foreach {clock chains} [target chains] {
   foreach chain $chains {
@@ -567,7 +567,7 @@ foreach {clock chains} [target chains] {
   }
 }
 
-# Every scan flop on exactly one chain
+# Find scan flops on no chain
 set scan_flops 0
 set off_chain {}
 foreach inst [$block getInsts] {
@@ -584,6 +584,7 @@ if {[llength $off_chain] > 0} {
   passed scan_chains "$scan_flops scan flops on $chain_count chains"
 }
 
+# Report the verdict
 if {$faults > 0} {
   puts "FLOORPLAN CHECK FAIL: $level, $faults faults in [expr {$checks + $faults}] checks"
   exit 1

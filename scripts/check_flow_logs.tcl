@@ -1,13 +1,6 @@
 # Flow log check
 
-# A placement run fails on an unconstrained endpoint, a constraint that
-# matches nothing, a macro or cell that could not be placed legally, or a
-# supply fault. The floorplan step runs check_setup on the whole constraints,
-# and each step reads them again, so these show in the logs as the lines
-# below. Every stage log must be there and complete.
-#
-#   tclsh scripts/check_flow_logs.tcl LOG_DIR STAGE...
-
+# Lines that fail a stage
 set rules {
   unconstrained   {^Warning: There (is|are) [0-9]+ }
   unmatched       {^\[WARNING STA-[0-9]+\] .*(not found|does nothing)}
@@ -16,6 +9,7 @@ set rules {
   error           {^\[ERROR [A-Z]+-[0-9]+\]}
 }
 
+# Read the arguments
 if {[llength $argv] < 2} {
   puts stderr "usage: check_flow_logs.tcl LOG_DIR STAGE..."
   exit 1
@@ -28,6 +22,7 @@ proc fault {message} {
   incr ::faults
 }
 
+# Read each stage log, which must be there and complete
 foreach stage [lrange $argv 1 end] {
   set path [file join $log_dir $stage.log]
   if {![file exists $path]} {
@@ -41,9 +36,15 @@ foreach stage [lrange $argv 1 end] {
   if {[lsearch -regexp $lines {^Elapsed time: }] < 0} {
     fault "$stage did not finish"
   }
+
+  # Look for check_setup at the floorplan
+  # The floorplan step runs check_setup on the whole constraints, and each
+  # later step reads them again, so a fault shows in the logs as a rule's line.
   if {$stage eq "2_1_floorplan" && [lsearch -exact $lines "Floorplan check_setup"] < 0} {
     fault "$stage ran no check_setup"
   }
+
+  # Match every line against the rules
   set found 0
   foreach line $lines {
     foreach {kind pattern} $rules {

@@ -42,6 +42,7 @@ proc um2 {master} {
   return [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
+# Read the inputs
 foreach name {CHECK_LEVEL CHECK_DESIGN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -116,7 +117,7 @@ if {$unplaced > 0} {
 puts [format "targets: %s, %d logic cells of %.1f um2, taps %.1f um2, fill %.1f um2, macros %.1f um2" \
   $level $logic_cells $logic_area $tap_area $fill_area $macro_area]
 
-# Utilization: cells, taps and macros over the core, fill left out
+# Check the utilization, fill left out
 if {[dict exists $level_targets utilization]} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
@@ -131,7 +132,7 @@ if {[dict exists $level_targets utilization]} {
   }
 }
 
-# Channels between the slices
+# Check the channels between the slices
 if {[dict exists $level_targets channel_max]} {
   set slices {}
   foreach inst [$block getInsts] {
@@ -158,7 +159,7 @@ if {[dict exists $level_targets channel_max]} {
   }
 }
 
-# SLVT share of the logic cells
+# Check the SLVT share
 set share [expr {double($slvt_cells) / $logic_cells}]
 set message [format "%d of %d cells, %.1f%%, limit %.0f%%" $slvt_cells $logic_cells [expr {100 * $share}] \
   [expr {100 * [dict get $level_targets slvt_share]}]]
@@ -168,7 +169,7 @@ if {$share > [dict get $level_targets slvt_share]} {
   passed slvt_share $message
 }
 
-# Hold buffers against the logic cell area
+# Check the hold buffer share
 set share [expr {$hold_area / $logic_area}]
 set message [format "%d buffers of %.1f um2, %.2f%% of the cell area, limit %.0f%%" $hold_buffers $hold_area \
   [expr {100 * $share}] [expr {100 * [dict get $level_targets hold_area_share]}]]
@@ -178,6 +179,7 @@ if {$share >= [dict get $level_targets hold_area_share]} {
   passed hold_buffers $message
 }
 
+# Report the verdict
 if {$faults > 0} {
   puts "TARGETS CHECK FAIL: $level, $faults faults in [expr {$checks + $faults}] checks"
   exit 1

@@ -206,7 +206,7 @@ proc worst_paths {side count} {
   return [lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]]
 }
 
-# Settings and files
+# Read the settings
 set mode [env_or SDC_MODE ""]
 set corner [env_or FLAT_CORNER ""]
 if {$mode ni {func shift}} {
@@ -233,7 +233,7 @@ if {[env_or FLAT_PATHS ""] ne ""} {
   set paths_file [open $::env(FLAT_PATHS) w]
 }
 
-# The kit's Liberty of the corner, the files the platform names
+# Find the corner's Liberty files
 set kit_corner [dict get {slow SS fast FF} $corner]
 set libs {}
 foreach vt $vts {
@@ -271,7 +271,7 @@ if {[catch {link_design -hier $top} message]} {
   stop link "link_design $top failed: $message"
 }
 
-# Every leaf instance has a Liberty cell, and every slice is the netlist
+# Check the link
 set leaves 0
 set unlinked {}
 foreach inst [get_cells -hierarchical *] {
@@ -313,9 +313,10 @@ foreach slice $slices {
   read_parasitics spef $slice_spef -path $slice
 }
 
-# A driver without parasitics counts only where its net has loads; the
-# flow's netlist keeps outputs that drive nothing (spare adder outputs, clock
-# buffers left without sinks)
+# Check the annotation
+# The flow's netlist keeps outputs that drive nothing (spare adder outputs,
+# clock buffers left without sinks), so a driver without parasitics counts
+# only where its net has loads.
 set annotation [annotation 1]
 if {$annotation ne ""} {
   lassign $annotation none partial pins
@@ -345,7 +346,7 @@ if {$annotation ne ""} {
   }
 }
 
-# Constraints, after the tree, with propagated clocks as sign-off reads them
+# Read the constraints after the tree, as sign-off does
 set start [clock milliseconds]
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
@@ -358,8 +359,10 @@ if {[llength [all_clocks]] == 0} {
 foreach clock [all_clocks] {
   puts [format "flat: clock %s, period %.1f ps" [get_name $clock] [get_property $clock period]]
 }
+
+# Name the budgets' reference registers
 # The SDC's port budgets count from the register nearest the mean clock
-# arrival, which flat timing takes from the slices' registers as well
+# arrival, which flat timing takes from the slices' registers as well.
 foreach name {core fabric} {
   if {[info exists ::$name] && [dict exists [set ::$name] -reference_pin]} {
     puts "flat: port budgets of [dict get [set ::$name] -clock] count from\
@@ -367,7 +370,7 @@ foreach name {core fabric} {
   }
 }
 
-# Setup and hold
+# Check setup and hold
 set sides {max setup min hold}
 foreach {side check} $sides {
   set figures [slack_figures $side]
@@ -385,6 +388,8 @@ foreach {side check} $sides {
     passed $check $message
   }
 }
+
+# List the worst paths
 foreach {side check} $sides {
   set paths [worst_paths $side 10]
   puts "flat: the [llength $paths] worst $check paths"
@@ -398,6 +403,7 @@ if {$paths_file ne ""} {
 }
 puts [format "flat: timing took %.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
+# Report the verdict
 if {$faults > 0} {
   puts "FLAT TIMING FAIL: $mode $corner, $faults faults in [expr {$checks + $faults}] checks"
   exit 1

@@ -1,17 +1,9 @@
 #!/bin/bash
 # Hand-off views of one level and stepping
-#
-#   scripts/handoff.sh OUT_DIR STEPPING LEVEL STAMP_DIR NAME=SOURCE...
-#
-# Copies each SOURCE to OUT_DIR/NAME and writes OUT_DIR/manifest.tsv: the
-# file, its sha256, the source path (relative to the project's root where it
-# lies inside it) and the commit of the checkout, with the flow's stamps of
-# the level as comments. Nothing is copied unless every source is there; the
-# folder is written beside OUT_DIR and moved into place whole, so that no
-# file of an earlier hand-off stays behind. Run from the project's root.
 
 set -eo pipefail
 
+# Read the arguments
 if [ $# -lt 5 ]; then
   echo "usage: scripts/handoff.sh OUT_DIR STEPPING LEVEL STAMP_DIR NAME=SOURCE..." >&2
   exit 2
@@ -19,7 +11,7 @@ fi
 out=$1 stepping=$2 level=$3 stamps=$4
 shift 4
 
-# Every source first, so that one run names all that is missing
+# Check every source first, so that one run names all that is missing
 missing=0
 for pair in "$@"; do
   source=${pair#*=}
@@ -33,6 +25,7 @@ if [ $missing -gt 0 ]; then
   exit 1
 fi
 
+# Note the commit and tree state
 commit=$(git rev-parse HEAD 2>/dev/null || echo unknown)
 changes=$(git status --porcelain 2>/dev/null | wc -l)
 if [ "$changes" -eq 0 ]; then
@@ -41,11 +34,13 @@ else
   tree="$changes paths differ from the commit (git status --porcelain)"
 fi
 
+# Write the views beside OUT_DIR and move them into place whole, so that no
+# file of an earlier hand-off stays behind
 work=$out.partial
 rm -rf "$work"
 mkdir -p "$work"
 {
-  echo "# Ongole-CLE hand-off, stepping $stepping, level $level"
+  echo "# Ongole-CLE hand-off, stepping $stepping, level $level, written by scripts/handoff.sh"
   echo "# commit $commit, working tree $tree"
   if [ -d "$stamps" ]; then
     # B0's stages stamp as b0_STAGE beside A0's (eco/eco.mk)
@@ -59,6 +54,8 @@ mkdir -p "$work"
   fi
   printf 'file\tsha256\tsource\tcommit\n'
 } > "$work/manifest.tsv"
+
+# Copy and list each view
 root=$(pwd)
 for pair in "$@"; do
   name=${pair%%=*}

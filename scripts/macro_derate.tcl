@@ -1,17 +1,15 @@
 # Macro corner derates
 
-# The memories have a typical Liberty view only, so their delays are scaled in
-# the constraints by the standard cells' own corner ratios, measured here.
-
 set liberty_dir [file join $env(FLOW_HOME) platforms asap7 lib NLDM]
 set families {AO INVBUF OA SIMPLE SEQ}
 set thresholds {RVT LVT SLVT}
 
-# Count only the operating region: inputs within the 160 ps transition limit
-# and loads up to about a fanout of eight.
+# Count only the operating region, with inputs within the 160 ps transition
+# limit and loads up to about a fanout of eight
 set max_slew_ps 160.0
 set max_load_ff 11.52
 
+# Read the arguments
 set check_files {}
 if {[lindex $argv 0] eq "-check"} {
     set check_files [lrange $argv 1 end]
@@ -107,6 +105,8 @@ proc median {values} {
 }
 
 # Measure every family and threshold
+# The memories have a typical Liberty view only, so the constraints scale
+# their delays by the standard cells' own corner ratios.
 set slow_medians {}
 set fast_medians {}
 foreach threshold $thresholds {

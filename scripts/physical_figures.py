@@ -115,7 +115,7 @@ def read_ir(run, report):
         percent, limit, millivolts, place, x, y = match.groups()
         require(net in sources, f"{run}/report.json: the ir notes do not name the supply pins of {net}")
 
-        # The solver's own log and its voltage at every pin
+        # Read the solver's log and pin voltages
         log_path = Path(run) / "ir" / f"{net}.log"
         log = read_text(log_path)
         if net == "VDD":
@@ -413,7 +413,7 @@ def main():
     top_report = read_report(top_run, TOP)
     check_pairing(top_report, top_run, slice_run)
 
-    # Database
+    # Read the layout session's figures
     layout = read_layout(arguments.layout)
     require(Path(layout["database"][0][0]).resolve() == Path(arguments.top_db).resolve(),
             f"{arguments.layout} was read from {layout['database'][0][0]}, not {arguments.top_db}")
@@ -422,7 +422,7 @@ def main():
     macros = layout["macro"]
     require(all(master == BLOCK for _, master, *_ in macros), f"the database holds blocks other than {BLOCK}")
 
-    # Sessions
+    # Read the timing sessions
     sessions = {}
     for pair in arguments.latency:
         corner, _, path = pair.partition("=")
@@ -432,7 +432,7 @@ def main():
         require(len(slices) == len(macros),
                 f"{path}: {len(slices)} slices timed flat, but the database places {len(macros)}")
 
-    # Supply and IR drop
+    # Read the IR drop
     supply, slice_ir = read_ir(slice_run, slice_report)
     _, top_ir = read_ir(top_run, top_report)
     straps, strap_counts = strap_rows(layout, directions)
@@ -442,7 +442,7 @@ def main():
                 f"the database has {count} {net} pin shapes on {top_ir[net]['layer']}, "
                 f"{top_name}'s IR drop was fed over {top_ir[net]['pins']}")
 
-    # Abstracts
+    # Read the abstracts' obstructions
     top_abstract = layout["abstract"][0][0]
     top_size, top_obstructed = read_lef_obstructions(top_abstract, TOP)
     require(abs(top_size[0] - (die[2] - die[0])) < 0.001 and abs(top_size[1] - (die[3] - die[1])) < 0.001,

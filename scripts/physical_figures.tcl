@@ -266,7 +266,7 @@ if {$step eq "layout"} {
     [tcl::mathop::+ {*}[lmap values [dict values $times] { llength $values }]] $left_out \
     [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-  # Load and slew of each clock port, driven as the constraints drive it
+  # Measure each clock port's load and slew, driven as the constraints say
   set_cmd_units -time ps -capacitance fF
   foreach clock $clocks {
     foreach source [get_property [get_clocks $clock] sources] {

@@ -179,7 +179,7 @@ module cle_reset_tb;
   endtask
 
   initial begin
-    // Quiet inputs
+    // Quiet the inputs
     rst_n = 1'b0;
     hresetn = 1'b0;
     qry_valid = 1'b0;
@@ -196,7 +196,7 @@ module cle_reset_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    // Both resets from an unknown start
+    // Apply both resets from an unknown start
     $display("RESET: both resets asserted for %0d core cycles", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge clk);
     #(DRIVE_DELAY);
@@ -206,17 +206,18 @@ module cle_reset_tb;
     hresetn = 1'b1;
     $display("RESET: both resets released at %0.3f ns", $realtime);
 
-    // Outputs must be known from the release on
+    // Watch the outputs from the release on
     watching = 1'b1;
     watching_bus = 1'b1;
     repeat (WATCH_CYCLES / 2) @(posedge clk);
 
-    // Registers read back known values
+    // Read back every register
     foreach (REGISTERS[index]) begin
       read_register(REGISTERS[index]);
     end
     repeat (WATCH_CYCLES / 2) @(posedge clk);
 
+    // Report the verdict
     if (errors == 0) begin
       $display("RESET CHECK PASS: no control output or gated register unknown after %0d cycles", WATCH_CYCLES);
     end else begin

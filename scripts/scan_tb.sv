@@ -42,6 +42,7 @@ module cle_scan_tb;
   int longest;
   int errors;
 
+  // Draw a random pattern for each chain
   initial begin
     scan_en = 1'b1;
     scan_in = '0;
@@ -81,6 +82,7 @@ module cle_scan_tb;
       end
     end
 
+    // Report each chain, then the verdict
     errors = 0;
     foreach (LENGTH[chain]) begin
       if (mismatches[chain] == 0) begin

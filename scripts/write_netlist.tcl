@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] scan_trace.tcl]
 
+# Read the placed level
 foreach name {NETLIST_DESIGN NETLIST_OUTPUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -60,6 +61,7 @@ if {[info exists ::env(NETLIST_CHAINS)]} {
     puts [format "netlist: chain %d on %s, %d flops, %d inversions" $chain [dict get $trace clock] $flops $inversions]
   }
 
+  # Write the chain table
   file mkdir [file dirname $::env(NETLIST_CHAINS)]
   set file [open $::env(NETLIST_CHAINS) w]
   foreach row $table {
@@ -67,8 +69,9 @@ if {[info exists ::env(NETLIST_CHAINS)]} {
   }
   close $file
 
-  # The same for the testbench
+  # Write the same for the testbench
   set file [open [file rootname $::env(NETLIST_CHAINS)].svh w]
+  puts $file "// Written by scripts/write_netlist.tcl from [file tail $design]"
   puts $file "localparam int CHAINS = [llength $table];"
   puts $file "localparam int LENGTH \[CHAINS\] = '{[join [lmap row $table {lindex $row 2}] {, }]};"
   puts $file "localparam bit INVERTED \[CHAINS\] = '{[join [lmap row $table {expr {[lindex $row 3] % 2}}] {, }]};"
