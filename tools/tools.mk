@@ -102,6 +102,13 @@ EQUIV_WALL_S   ?= 1500
 EQUIV_LIBS     := $(foreach vt,RVT LVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
 	$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib*))) $(FAKERAM_LIB)
 EQUIV_FINDINGS := x|undriven|full_case|parallel_case
+EQUIV_FAIL_PATTERN := Verdict: NOT-EQUIVALENT
+
+# Messages of the layout tool's parasitics reader: a SPEF that does not
+# describe the netlist, and loads left without resistors (a note only)
+export FLAT_SPEF_FAULTS := STA-1647 {names a pin that the netlist lacks} \
+	STA-1654 {names a node that the netlist lacks} STA-3280 {holds a net twice, whose entries are summed}
+export FLAT_SPEF_NOTES := STA-3192
 empty :=
 space := $(empty) $(empty)
 comma := ,
