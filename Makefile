@@ -314,7 +314,7 @@ case-handshake-wait:
 case-equiv:
 	$(call case_layout,equiv_inverted_output)
 	$(call expect_failure,equiv_inverted_output,$(CASE_MAKE) equiv-slice \
-		EQUIV_DESIGN=$(CASE_DIR)/equiv_inverted_output.def EQUIV_DIR=$(CASE_DIR)/equiv_inverted_output,Verdict: NOT-EQUIVALENT)
+		EQUIV_DESIGN=$(CASE_DIR)/equiv_inverted_output.def EQUIV_DIR=$(CASE_DIR)/equiv_inverted_output,$(EQUIV_FAIL_PATTERN))
 
 case-targets:
 	$(call case_layout,slvt_swap)

@@ -99,16 +99,19 @@ proc annotation {{list 0}} {
   return [list [dict get $counts none] [dict get $counts partial] $pins]
 }
 
-# Messages of a SPEF read that mean the file does not describe this netlist,
-# and those worth a note
-set spef_faults {
-  STA-1647 {names a pin that the netlist lacks}
-  STA-1654 {names a node that the netlist lacks}
-  STA-3280 {holds a net twice, whose entries are summed}
+# Take the reader's messages that mean a SPEF does not describe this netlist,
+# and those worth a note, from the tool settings
+foreach name {FLAT_SPEF_FAULTS FLAT_SPEF_NOTES} {
+  if {![info exists ::env($name)] || [llength $::env($name)] == 0} {
+    puts "FLAT TIMING FAIL: $name is not set"
+    exit 1
+  }
 }
+set spef_faults $::env(FLAT_SPEF_FAULTS)
+set spef_notes $::env(FLAT_SPEF_NOTES)
 
 proc read_parasitics {item path args} {
-  global spef_faults
+  global spef_faults spef_notes
   set file [open $path]
   set head [read $file 2000]
   close $file
@@ -142,8 +145,10 @@ proc read_parasitics {item path args} {
       }
     }
   }
-  foreach line [regexp -all -inline -line {^.*STA-3192.*$} $text] {
-    note $line
+  foreach code $spef_notes {
+    foreach line [regexp -all -inline -line "^.*$code.*\$" $text] {
+      note $line
+    }
   }
 }
 
