@@ -1,10 +1,8 @@
 Ongole-CLE design review
 ========================
 
-The block's plan was reviewed before design work by working concrete cases
-through it. Each finding below is a case that failed, with its fix in the
-specification and the test or run that covers it. DR-19 to DR-22 came from a
-second review of the fixed plan. Testbench runs are named by their plusargs
+Each finding below is a concrete case that failed against the block's plan,
+with its fix in the specification and the test or run that covers it. Testbench runs are named by their plusargs
 (``+test=NAME``), and layout and timing runs are recorded under ``runs/``.
 
 The State column gives the result on the frozen RTL. Testbench results come
@@ -61,8 +59,8 @@ same databases. B0 results come from the trial and ECO stages recorded in
      - passes: saturation, top-bench.3 (2,228 correlations saturated high and
        1,673 low)
    * - DR-4
-     - The return nets alone are 77 wires a slice over 2,816 um of trips. With
-       repeaters spaced for 160 ps, 616 to 1,078 segments lie between 120 and
+     - The return nets alone are 96 wires a slice over 2,816 um of trips. With
+       repeaters spaced for 160 ps, 768 to 1,344 segments lie between 120 and
        160 ps, against a B0 budget of about 540 instances at the top.
      - serious
      - A0 spaces the repeaters of the long broadcast and return nets for

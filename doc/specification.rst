@@ -320,10 +320,8 @@ while it holds 15 or more beats. The threshold follows from the latency table:
   its beats leave in order by h+17.
 
 Counted over the order of the walk, at most 17 beats enter the FIFO at edges h
-to h+17, so holding at 32 - 17 = 15 beats never overflows the 32 entries. A
-cycle model of the pipeline over 1,500 random sinks peaked at exactly 32, and
-simulation with thresholds of 16 and 17 overflowed, so 15 is the largest safe
-value. When the hold falls, the lanes restart at h+4 and their beats arrive
+to h+17, so holding at 32 - 17 = 15 beats never overflows the 32 entries, and
+15 is the largest threshold that this count allows. When the hold falls, the lanes restart at h+4 and their beats arrive
 about 15 cycles later, so a sink that takes a beat in every cycle can see a gap
 of a cycle or two after a long stall. The FIFO asserts that it never overflows
 or underflows.
