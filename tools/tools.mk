@@ -16,8 +16,9 @@ OPENROAD_EXE   ?= /usr/local/bin/laypnr
 export B0_HOLD_ARGS ?= -hold_missed_only -hold_beyond 0
 export B0_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_remap
 
-# The top's routed repair, a step of this binary's own
-TOP_LAYOUT_SETTINGS ?= POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/route_repair.tcl)
+# The top's routed repair, a step of this binary's own, and its tree
+# builder's own skew bound of 30 ps
+TOP_LAYOUT_SETTINGS ?= POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/route_repair.tcl) TOP_CTS_ARGS="-max_skew 30"
 
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 FAKERAM_LIB    := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
