@@ -1,5 +1,4 @@
-# Steps of the B0 ECO in the stock flow's environment (read beside the stock
-# Makefile and flow/orfs.mk by eco/eco.mk)
+# B0 steps in the stock flow's environment
 
 # One session of a B0 script: B0_SCRIPT in the flow's layout tool, its log
 # as LOG_DIR/B0_LOG.log. The shell's pipefail (the stock Makefile's) keeps a

@@ -67,10 +67,10 @@ export SLEW_MARGIN = 25
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-# Bound the skew: the tree builder would otherwise spend up to a tenth of the
-# period as skew, which the clock gates' early branches turn against the
-# paths between the top's registers
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew 30
+# Bound the skew by TOP_CTS_ARGS (tools/tools.mk). The tree builder would
+# otherwise spend up to a tenth of the period as skew, which the clock gates'
+# early branches turn against the paths between the top's registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TOP_CTS_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,4 +1,4 @@
-# Timing of one stage of a level, for reading its paths between runs
+# Stage timing report
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

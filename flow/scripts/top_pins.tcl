@@ -1,7 +1,7 @@
 # Top pin placement
 
-# Run after the slices are placed: the query and feature bits line up with
-# the slices' own pins
+# Run after the slices are placed, so that the query and feature bits line
+# up with the slices' own pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
