@@ -84,7 +84,7 @@ clock advance is sized for 10 ps of hold uncertainty.
      - 0
 
 The first ECO of the top repaired slew to 3% inside 120 ps and left two
-rerouted pins over the limit after the detailed route; the stage failed on
+rerouted pins over the limit after the detailed route. The stage failed on
 them, and the margin is now 10%.
 
 Flat timing of the B0 top with its eight B0 slices (``make check-flat-timing``

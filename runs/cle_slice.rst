@@ -46,15 +46,15 @@ Lines from the run 3 report::
 
 The gatesim failure came from top-level assertions that were armed before the
 reset had acted from a random start. They now act only once both resets are
-released (commit 5b96a50); the slice has not been run again since.
+released (commit 5b96a50). The slice has not been run again since.
 Coverage reached 100% of lines and 97.7% of branches, and mutants 96.7% and
 95.0% in control logic.
 
 Runs 4 to 6
 -----------
 
-The slice's layout has not changed since run 3; rebuilt from the committed
-flow it gives the same DEF and netlist, byte for byte. Runs 4 to 6 followed the
+The slice's layout has not changed since run 3. Rebuilt from the committed
+flow, it gives the same DEF and netlist, byte for byte. Runs 4 to 6 followed the
 top's RTL, which the slice's bench runs inside.
 
 Run cle_slice.4 failed gatesim again, on an assertion of the query intake that
