@@ -68,10 +68,8 @@
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
       "+test=fabric_reset",
-      "+test=fabric_reset +seed=1 +period_ns=10",
       "+test=fabric_reset +seed=2 +period_ns=10",
-      "+test=registers",
-      "+test=registers +period_ns=10"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -156,8 +156,8 @@ same databases. B0 results come from the trial and ECO stages recorded in
        its first request (see DR-22).
      - fabric_reset, which reads a different register after the reset (see
        below)
-     - passes: fabric_reset at 0.909 ns and at 10 ns with two seeds; without
-       the wait, the runs at 10 ns fail (``make case-handshake-wait``)
+     - passes: fabric_reset at 0.909 ns, and at 10 ns with a second seed.
+       Without the wait the run at 10 ns fails (``make case-handshake-wait``)
    * - DR-14
      - A stream of fewer than 3,072 beats left the tile in LOADING with no way
        out but a core reset.
@@ -252,8 +252,10 @@ Limits of the tests
   the specified 1.1 GHz the core drops the acknowledge within the 8-cycle wait,
   so there a bus interface without the wait for the acknowledge to fall passes
   every run. The crossing is specified down to a 100 MHz core clock, and
-  fabric_reset (seeds 1 and 2) and registers also run at 10 ns. Without the
-  wait, all three fail, and ``make case-handshake-wait`` repeats that.
+  fabric_reset also runs at 10 ns with a second seed. Without the wait that
+  run fails, and ``make case-handshake-wait`` repeats that. The sign-off's
+  limit of 12 testbench runs leaves no room for registers at 10 ns, which also
+  caught the missing wait in a trial of 18 runs.
 * DR-22. The abandoned write in fabric_reset writes 0 to CTRL. Landing in IRQ or
   in a read-only register it would change nothing, so the run shows only that
   CTRL keeps one of its two legal values. The crossing check of sign-off judges
@@ -262,5 +264,5 @@ Limits of the tests
 * The gaps runs do not check latency, because ``corr_ready`` stalls move the
   first beat. The fixed latency of DR-1 is checked in workload and in the other
   runs that keep ``corr_ready`` high.
-* fabric_reset runs with one seed at 0.909 ns and two at 10 ns, so each of its
-  three fabric resets falls at three points of an access in all.
+* fabric_reset runs with one seed at 0.909 ns and another at 10 ns, so each of
+  its three fabric resets falls at two points of an access in all.

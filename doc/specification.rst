@@ -476,7 +476,7 @@ without touching the bus. Below about 300 MHz an abandoned acknowledge can
 outlast the 8-cycle wait, and only the wait for the synchronized acknowledge to
 be low then holds the next request back. The handshake itself sets no lower
 limit. 100 MHz is the slowest clock that the testbench runs (fabric_reset with
-two seeds and registers, each at 10 ns).
+a second seed at 10 ns).
 
 Clock gating
 ------------
