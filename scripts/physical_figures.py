@@ -44,7 +44,7 @@ def read_text(path):
 
 
 def run_name(run):
-    return Path(run).resolve().name
+    return Path(run).name
 
 
 def shown(path):
