@@ -200,7 +200,7 @@ check-reset:
 		scripts/reset_tb.sv > $(RESET_DIR)/files.f
 	$(call simulate,cle_reset_tb,$(RESET_DIR)/files.f,$(RESET_DIR)/sim.log,,RESET CHECK PASS)
 
-# Scan shift through every chain of a placed level
+# Scan shift through every chain of a placed or routed level
 CELL_MODELS = $(CHECK_DIR)/models/asap7_cells.v
 SCAN_DESIGN ?= $(call FLOW_RESULTS,$(LEVEL))/3_place.odb
 SCAN_DIR ?= $(CHECK_DIR)/scan/$(LEVEL)
@@ -504,14 +504,18 @@ ci-plan:
 # nothing.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
+# Scan shift on the routed levels of a stepping: $(call signoff_scan,RESULTS_FUNCTION,STEPPING)
+signoff_scan = check-scan,LEVEL=cle_slice,SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/cle_slice \
+	check-scan,LEVEL=ongole_cle,SCAN_DESIGN=$(call $(1),ongole_cle)/6_final.odb,SLICE_SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/ongole_cle
 SIGNOFF_A0_STEPS = signoff-run-cle_slice signoff-run-ongole_cle \
-	check-scan,LEVEL=cle_slice check-scan,LEVEL=ongole_cle check-reset check-flat-timing \
+	$(call signoff_scan,FLOW_RESULTS,A0) check-reset check-flat-timing \
 	check-targets,LEVEL=cle_slice check-targets,LEVEL=ongole_cle
 SIGNOFF_B0_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call HANDOFF_B0_RESULTS,cle_slice) \
 	FLAT_TOP_RESULTS=$(call HANDOFF_B0_RESULTS,ongole_cle) FLAT_SDC=$(call HANDOFF_B0_SDC,ongole_cle) \
 	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_b0
 SIGNOFF_B0_FLAT = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_B0_FLAT_SETTINGS)))
-SIGNOFF_B0_STEPS = $(if $(ECO_MK),b0-slice b0-top signoff-run-cle_slice_b0 signoff-run-ongole_cle_b0 $(SIGNOFF_B0_FLAT))
+SIGNOFF_B0_STEPS = $(if $(ECO_MK),b0-slice b0-top signoff-run-cle_slice_b0 signoff-run-ongole_cle_b0 $(SIGNOFF_B0_FLAT) \
+	$(call signoff_scan,HANDOFF_B0_RESULTS,B0))
 SIGNOFF_STEPS = $(SIGNOFF_A0_STEPS) $(SIGNOFF_B0_STEPS)
 
 .PHONY: signoff signoff-build
