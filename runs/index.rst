@@ -125,4 +125,42 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 5,841
 
-Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst.
+   * - cle_slice.7
+     - slice, make signoff of 5253e14
+     - SIGNOFF PASS
+     - +18.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,315
+   * - ongole_cle.4
+     - top, make signoff of 5253e14
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 5,840
+   * - cle_slice_b0.2
+     - B0 slice, make signoff of 5253e14
+     - SIGNOFF PASS
+     - +18.7
+     - 0
+     - +6.5 (10 ps)
+     - 0
+     - 0
+     - 4,316
+   * - ongole_cle_b0.2
+     - B0 top, make signoff of 5253e14
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +9.3 (10 ps)
+     - 0
+     - 0
+     - 5,840
+
+Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, and make_signoff.rst for
+the runs that sign the design off.

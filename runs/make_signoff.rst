@@ -1,0 +1,144 @@
+make signoff of 5253e14
+=======================
+
+This is the run that signs the design off. ``make signoff SIGNOFF_CORES=12
+SIGNOFF_RUN_ARGS=--record`` ran from a fresh clone of commit 5253e14, with
+``build/`` linked to a new, empty folder, and rebuilt both levels from RTL to
+GDS, A0 and then B0, with the flow's fixed 8 threads and sign-off on 12. It
+started at 23:45:41 and ended at 02:04:36, 2 h 19 min in all. Its four
+sign-off runs are named cle_slice.7, ongole_cle.4, cle_slice_b0.2 and
+ongole_cle_b0.2 in ``runs/index.rst``.
+
+Three earlier starts were stopped. The first two ran from commits that later
+changes to the testbench and to the tool settings left behind. The third, of
+2fac5d2, failed the top's design check with 14 testbench runs against a
+limit of 12, and commit 5253e14 dropped two of the three runs at 10 ns.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - Synthesis, slice and top
+     - built
+     - 7 s
+   * - Slice layout to GDS, and its views
+     - built
+     - 71 s
+   * - Top layout to GDS
+     - built
+     - 117 s
+   * - ``signoff run signoff/cle_slice.toml``
+     - SIGNOFF PASS, 28 checks
+     - 1,006 s
+   * - ``signoff run signoff/ongole_cle.toml``
+     - SIGNOFF PASS, 29 checks
+     - 2,804 s
+   * - ``make check-scan``, slice and top (placed databases)
+     - pass, 4 and 5 chains
+     - 2 s and 6 s
+   * - ``make check-reset``
+     - pass
+     - 1 s
+   * - ``make check-flat-timing`` (A0, func and shift at SS and FF)
+     - pass, 4 sessions
+     - 36 s
+   * - ``make check-targets``, slice and top
+     - pass, 3 checks each
+     - 1 s
+   * - B0 ECO of the slice (``b0-slice``)
+     - built, 21 instances changed
+     - 27 s
+   * - B0 ECO of the top (``b0-top``)
+     - built, 47 instances changed
+     - 47 s
+   * - ``signoff run signoff/cle_slice_b0.toml``
+     - SIGNOFF PASS, 29 checks
+     - 1,176 s
+   * - ``signoff run signoff/ongole_cle_b0.toml``
+     - SIGNOFF PASS, 30 checks
+     - 3,004 s
+   * - ``make check-flat-timing`` (B0)
+     - pass, 4 sessions
+     - 30 s
+
+The sign-off runs take all but four minutes of the total, and the top's
+DRC is the longest part of its runs. Run one after another, the whole fits
+well inside a session, so no steps were run side by side.
+
+Sign-off reports
+----------------
+
+The last lines of each run's report:
+
+.. code-block:: text
+
+   cle_slice.7
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=21349 die_area_um2=33580
+     core_area_um2=32790 cell_area_um2=4315.1 wire_length_um=3.3595e+05 power_mw=59.237
+     period_ns=0.909 setup_slack_ns=0.018205 hold_slack_ns=0.006867 timed_endpoints=20190
+     exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cle_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   ongole_cle.4
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=22485 die_area_um2=3.6887e+05
+     core_area_um2=3.652e+05 cell_area_um2=5839.7 wire_length_um=6.0508e+05 power_mw=486.96
+     period_ns=0.909 setup_slack_ns=0.012858 hold_slack_ns=0.013395 timed_endpoints=31248
+     exceptions=10 excepted_endpoints=1876 max_delays_ns=13.409 multicycles=3
+   SIGNOFF PASS ongole_cle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   cle_slice_b0.2
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=21349 die_area_um2=33580
+     core_area_um2=32790 cell_area_um2=4315.8 wire_length_um=3.3597e+05 power_mw=59.239
+     period_ns=0.909 setup_slack_ns=0.018716 hold_slack_ns=0.006476 timed_endpoints=20190
+     exceptions=2 excepted_endpoints=0 b0_changed_cells=21 b0_changed_pct=0.070595
+   SIGNOFF PASS cle_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   ongole_cle_b0.2
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=22485 die_area_um2=3.6887e+05
+     core_area_um2=3.652e+05 cell_area_um2=5840.4 wire_length_um=6.0508e+05 power_mw=486.97
+     period_ns=0.909 setup_slack_ns=0.012894 hold_slack_ns=0.009334 timed_endpoints=31248
+     exceptions=10 excepted_endpoints=1876 max_delays_ns=13.409 multicycles=3
+     b0_changed_cells=47 b0_changed_pct=0.11744
+   SIGNOFF PASS ongole_cle_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The run ended with ``signoff: 13 passed, 0 failed``.
+
+With ``--record`` the record check is not applicable and each run writes its
+figures to ``runs/signoff.csv``. The file came out byte for byte equal to the
+committed one, so every recorded figure equals that of the earlier runs
+cle_slice.6, ongole_cle.3, cle_slice_b0.1 and ongole_cle_b0.1. The routed DEF and
+netlist of both levels in both steppings, and A0's SPEF, are byte-identical to
+those of the earlier sessions' builds. The GDS files differ only in the dates that they carry.
+
+Project checks
+--------------
+
+Every project check that ``make signoff`` calls passed. The flat timing of
+the top with all eight slices gave setup +17.5 ps at SS and hold +10.9 ps at
+FF in A0, and setup +17.1 ps and hold +6.9 ps (10 ps of hold uncertainty) in B0. The targets check gave 47.8% slice
+utilization, a widest channel of 10.368 um, no SLVT cell, and hold buffers of
+2.99% of the slice's cell area and 6.64% of the top's.
+
+In this run the scan check read the placed databases, as CI does. Run by the
+same target on the routed databases of both steppings afterwards, it passed
+for all four (4 chains in the slice, 5 at the top), and ``make signoff`` now
+runs it there (commit 6c0305f).
+
+After the run
+-------------
+
+On the same build folder, ``make handoff`` wrote 13 files a level for A0 and
+15 for B0 in 55 s, ``make physical-figures`` wrote ``doc/physical_figures.rst``
+from cle_slice.7 and ongole_cle.4, and ``make b0-note`` wrote
+``doc/b0_changes_list.rst`` from the four runs, after ``make b0-trial-slice
+b0-trial-top`` had written the trial reports that it reads (B0's constraints
+on A0's databases, which ``make signoff`` does not run). The figures of both
+tables equal those from the earlier runs, and only the run names changed. Commits after 5253e14 change
+documents, generated tables, the CI and hand-off targets and the scan step of
+``make signoff``. None changes the RTL, the testbench, the constraints, the
+layout scripts or the sign-off configurations.
