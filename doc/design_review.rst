@@ -2,8 +2,9 @@ Ongole-CLE design review
 ========================
 
 Each finding below is a concrete case that failed against the block's plan,
-with its fix in the specification and the test or run that covers it. Testbench runs are named by their plusargs
-(``+test=NAME``), and layout and timing runs are recorded under ``runs/``.
+with its fix in the specification and the test or run that covers it.
+Testbench runs are named by their plusargs (``+test=NAME``), and layout and
+timing runs are recorded under ``runs/``.
 
 The State column gives the result on the frozen RTL. Testbench results come
 from sign-off runs top-bench.3 and top-bench.4, in which all 11 runs pass with
@@ -11,7 +12,10 @@ the RTL assertions enabled. Slice layout results come from sign-off runs
 cle_slice.4 and cle_slice.5, and the top's from ongole_cle.2, with the
 project's own checks (``make check-flat-timing``, ``make check-targets``) on the
 same databases. B0 results come from the trial and ECO stages recorded in
-``runs/b0.rst``.
+``runs/b0.rst``. The make signoff run of 5253e14 (``runs/make_signoff.rst``)
+repeated the sign-off runs and the project's checks on the released design,
+with 12 testbench runs, and all passed. DR-23 to DR-26 concern the released
+repository, and their states come from that run.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +242,53 @@ same databases. B0 results come from the trial and ECO stages recorded in
        the crossing registers (see below)
      - passes: fabric_reset (top-bench.4) and the crossing check of
        ongole_cle.2 (8 of 8 items); see below for what neither sees
+   * - DR-23
+     - Chip integration places ``ongole_cle``, but the hand-off held an
+       abstract LEF and Liberty views only for ``cle_slice``, and one SPEF and
+       one SDC a level.
+     - serious
+     - The top's abstract LEF and its Liberty at SS, TT and FF are written
+       from the routed top and its extracted wires, one corner a session, for
+       A0 and B0. ``make handoff`` adds SPEF under each corner's name and the
+       SDC of each mode, and fails on any missing file.
+     - ``make handoff``
+     - passes: 13 files a level for A0 and 15 for B0 from the databases of
+       the make signoff run of 5253e14. The top's clock-to-output on
+       ``corr_valid`` reads 1,041 ps in the slow view and 555 ps in the fast
+   * - DR-24
+     - The integration notes gave what the SoC must do at the ports, but not
+       what chip-level layout needs: insertion delay, clock pin load, supply
+       straps, the block's own IR drop, pin sides and blockages.
+     - moderate
+     - A section on physical integration in ``doc/integration.rst``, with its
+       tables generated from named sign-off runs and the routed top.
+     - ``make physical-figures``, which fails on a missing report or on runs
+       that do not belong together
+     - passes on cle_slice.7 and ongole_cle.4. ``clk`` reaches the top's
+       registers at 869 ps (mean) at SS, and the IR drop of slice and top
+       together is 1.39% against 3%
+   * - DR-25
+     - DR-13's wait for the acknowledge to fall had no test that needed it,
+       because at 1.1 GHz the 8-cycle drain hides it.
+     - moderate
+     - The specification sets the core clock range of the register crossing
+       (100 MHz to 1.1 GHz), and fabric_reset also runs at 10 ns with a
+       second seed.
+     - fabric_reset at 10 ns, and ``make case-handshake-wait``, which runs the
+       bench without the wait and expects that run to fail
+     - passes: ongole_cle.4's bench, 16 of 16 items. Without the wait,
+       fabric_reset at 10 ns fails
+   * - DR-26
+     - CI ran its twelve steps one after another, 55 minutes beside a whole
+       sign-off run.
+     - lesser
+     - CI runs its independent steps in three lanes within 15 cores, and
+       prints each step's time.
+     - ``.ci/run`` on an idle machine
+     - passes: 12 of 12 steps in 572 s from a fresh clone with an empty
+       build folder and an empty HOME, at commit 6c0305f. The bench lane
+       took 521 s and the slice's equivalence 531 s. Two short layout
+       sessions of one thread ran beside it in its first minute
 
 Limits of the tests
 -------------------
@@ -266,3 +317,21 @@ Limits of the tests
   runs that keep ``corr_ready`` high.
 * fabric_reset runs with one seed at 0.909 ns and another at 10 ns, so each of
   its three fabric resets falls at two points of an access in all.
+* Mutants that survive the bench in the make signoff run, above the bars of
+  85% and 70% but without a test that kills them yet:
+
+  - Four clock-gate enables that open the gate during reset, so that the
+    registers behind it take their synchronous reset, survive with the reset
+    term removed: ``cle_bank_sched.sv:219`` and ``cle_broadcast.sv:91`` and
+    ``cle_interp.sv:275`` at the top (ongole_cle.4), ``cle_fill.sv:197`` in the
+    slice (cle_slice.7). The registers then keep their values through a core
+    reset, and no run shows the difference at an output. The
+    four-state reset check (``make check-reset``) watches such registers only
+    where they reach its list of pins (DR-11).
+  - ``cle_lane_align.sv:24`` (``write_valid`` without its reset) and
+    ``cle_slice.sv:276`` (``ps_valid`` without its reset). Both registers load
+    their input in every cycle outside reset, so the mutant differs only during
+    a core reset and in the cycle after it.
+  - ``cle_query_intake.sv:54``, where ``pending_wait`` counts down past zero.
+    It has not been analysed further.
+
