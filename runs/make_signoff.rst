@@ -133,12 +133,16 @@ After the run
 -------------
 
 On the same build folder, ``make handoff`` wrote 13 files a level for A0 and
-15 for B0 in 55 s, ``make physical-figures`` wrote ``doc/physical_figures.rst``
+15 for B0, each folder with its manifest (the views in 55 s, and again from a
+clean working tree at commit 100a99e in 8 s), ``make physical-figures`` wrote ``doc/physical_figures.rst``
 from cle_slice.7 and ongole_cle.4, and ``make b0-note`` wrote
 ``doc/b0_changes_list.rst`` from the four runs, after ``make b0-trial-slice
 b0-trial-top`` had written the trial reports that it reads (B0's constraints
 on A0's databases, which ``make signoff`` does not run). The figures of both
 tables equal those from the earlier runs, and only the run names changed. Commits after 5253e14 change
-documents, generated tables, the CI and hand-off targets and the scan step of
+documents, generated tables, the physical figures script and the scan step of
 ``make signoff``. None changes the RTL, the testbench, the constraints, the
 layout scripts or the sign-off configurations.
+
+On the idle machine after the run, ``.ci/run`` from a fresh clone of 6c0305f
+with an empty build folder passed its 12 steps in 572 s.
