@@ -434,6 +434,18 @@ top samples them again. The synchronizer's output reaches all slices through the
 two broadcast stages and the slice's boundary register, so all eight slices
 leave reset in the same cycle and stay in lockstep, six cycles before the top.
 
+A slice's outputs through its reset are fixed at its pins. If the slice's
+``rst_n`` pin is low at edge e, ``ps_valid`` and ``fill_busy`` are low at
+edges e+2 to e+4: the boundary register takes the pin at e, the slice's
+registers clear at e+1, and the two stages ahead of ``ps_valid`` refill only
+after the pin has risen. ``ps_data`` is data, with no meaning while
+``ps_valid`` is low, and ``scan_out`` is read in shift mode alone. An
+assertion in ``ongole_cle`` checks ``ps_valid`` and ``fill_busy`` of every
+slice at these edges in every testbench run, and the core_reset runs apply
+the reset in mid-traffic. Inside the slice, ``write_valid`` of the alignment
+network is low in the cycle after each edge at which the slice's registered
+reset is low, which the slice asserts.
+
 Because ``settled`` holds each value for at least two cycles (eight once it
 falls, and at least two once it rises, since a new reset needs two cycles to
 pass the synchronizer), its paths to the top's synchronous resets and clock-gate

@@ -301,4 +301,24 @@ module cle_fill (
     end
   end
 
+  // A level 2 pixel pair is written before the next even pixel of the level
+  // is stored, and its odd pixel never comes at the edge after the even one.
+  // The pair registers are therefore read only while they hold the word of
+  // the odd pixel's edge. make prove-fill-pair proves both for any inputs;
+  // level 1 has no such margin, since its pair can still wait when the next
+  // even pixel arrives (design review DR-27).
+  logic produced_level_2 = 1'b0;
+  always_ff @(posedge clk) begin
+    produced_level_2 <= g_level[2].produced;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(g_level[2].produced_even && pair_valid[2]))
+        else $error("level 2 even pixel stored while the pair before it waits");
+      assert (!(g_level[2].produced && produced_level_2))
+        else $error("level 2 pixels in successive cycles");
+    end
+  end
+
 endmodule

@@ -288,4 +288,18 @@ module cle_slice (
   assert property (@(posedge clk) !(checks_on && bc_valid) || !(lane_active && lane_entry == bc_entry) && !(pending_valid && pending_entry == bc_entry))
     else $error("query vector written into entry %0d of a command still in the lanes", bc_entry);
 
+  // write_valid is low in the cycle after each edge at which the slice's
+  // registered reset is low (specification, Core reset)
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_n === 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (write_valid === 1'b0)
+        else $error("window write valid in the cycle after a reset edge");
+    end
+  end
+
 endmodule

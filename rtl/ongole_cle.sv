@@ -439,4 +439,21 @@ module ongole_cle (
   logic unused;
   assign unused = ^{ahb_haddr[1:0], ahb_htrans[0], ahb_hsize, ahb_hwdata[31:2], scan_in[4]};
 
+  // A slice whose rst_n pin is low at edge e holds ps_valid and fill_busy low
+  // at edges e+2 to e+4 (specification, Core reset), on the slice's own pins
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_reset_check
+    logic [3:0] reset_seen = 4'd0;
+    always_ff @(posedge clk) begin
+      reset_seen <= {reset_seen[2:0], slice_rst_n[slice] === 1'b0};
+    end
+
+    always_ff @(posedge clk) begin
+      if (|reset_seen[3:1]) begin
+        assert (ps_valid[slice] === 1'b0 && fill_busy[slice] === 1'b0)
+          else $error("slice %0d: ps_valid %b fill_busy %b two to four edges after its reset", slice,
+                      ps_valid[slice], fill_busy[slice]);
+      end
+    end
+  end
+
 endmodule
