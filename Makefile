@@ -129,6 +129,7 @@ PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2
 
 .PHONY: checks check-flow-logs check-floorplan check-targets check-reset check-scan equiv-slice \
 	early-slice-placed check-cases case-flow-logs case-floorplan case-scan case-reset case-targets case-equiv ci \
+	prove-fill-pair case-fill-pair \
 	check-flat-timing case-flat-timing
 
 checks: check-reset check-flow-logs check-floorplan check-scan equiv-slice
@@ -291,25 +292,72 @@ case-scan: $(CELL_MODELS)
 	$(call expect_failure,scan_enable_tied,$(CASE_MAKE) check-scan LEVEL=cle_slice \
 		SCAN_DESIGN=$(CASE_DIR)/scan_enable_tied.def SCAN_DIR=$(CASE_DIR)/scan_enable_tied,SCAN CHECK FAIL)
 
-case-reset:
-	@mkdir -p $(CASE_DIR)/reset_hreadyout
-	sed -f tests/cases/reset_hreadyout.sed rtl/cle_ahb_if.sv > $(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv
-	@if cmp -s rtl/cle_ahb_if.sv $(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv; then \
-	  echo "CASE FAIL: reset_hreadyout no longer changes the RTL"; exit 1; fi
-	$(call expect_failure,reset_hreadyout,$(CASE_MAKE) check-reset RESET_DIR=$(CASE_DIR)/reset_hreadyout \
-		RESET_RTL="$(patsubst rtl/cle_ahb_if.sv,$(CASE_DIR)/reset_hreadyout/cle_ahb_if.sv,$(TOP_RTL))",RESET CHECK FAIL)
+# $(call edited_rtl,CASE,FILE): FILE with tests/cases/CASE.sed applied, in CASE_DIR/CASE
+define edited_rtl
+	@rm -rf $(CASE_DIR)/$(1); mkdir -p $(CASE_DIR)/$(1)
+	sed -f tests/cases/$(1).sed $(2) > $(CASE_DIR)/$(1)/$(notdir $(2))
+	@if cmp -s $(2) $(CASE_DIR)/$(1)/$(notdir $(2)); then \
+	  echo "CASE FAIL: $(1) no longer changes the RTL"; exit 1; fi
+endef
 
-# The bench against a bus interface without the wait for the acknowledge to
-# fall (design review DR-13). Only the runs at the slowest core clock catch
-# it, so they must fail. It runs the whole bench, so check-cases leaves it out.
-case-handshake-wait:
-	@rm -rf $(CASE_DIR)/handshake_no_wait; mkdir -p $(CASE_DIR)/handshake_no_wait
-	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(CASE_DIR)/handshake_no_wait
-	sed -f tests/cases/handshake_no_wait.sed rtl/cle_ahb_if.sv > $(CASE_DIR)/handshake_no_wait/rtl/cle_ahb_if.sv
-	@if cmp -s rtl/cle_ahb_if.sv $(CASE_DIR)/handshake_no_wait/rtl/cle_ahb_if.sv; then \
-	  echo "CASE FAIL: handshake_no_wait no longer changes the RTL"; exit 1; fi
-	$(call expect_failure,handshake_no_wait,(cd $(CASE_DIR)/handshake_no_wait && signoff run signoff/ongole_cle.toml \
-		-j $(SIGNOFF_CORES) --only bench --out $(abspath $(CASE_DIR))/handshake_no_wait.out),fail run/test=fabric_reset$(comma)seed=2$(comma)period_ns=10)
+# $(call reset_case,CASE,FILE,REASON): the reset check on the RTL with FILE edited
+define reset_case
+	$(call edited_rtl,$(1),$(2))
+	$(call expect_failure,$(1),$(CASE_MAKE) check-reset RESET_DIR=$(CASE_DIR)/$(1)/check \
+		RESET_RTL="$(patsubst $(2),$(CASE_DIR)/$(1)/$(notdir $(2)),$(TOP_RTL))",$(3))
+	@grep -q 'RESET CHECK FAIL: ' $(CASE_DIR)/$(1).log || { echo "CASE FAIL: $(1) without the check's verdict"; exit 1; }
+endef
+
+# A bus interface without the reset of ahb_hreadyout, and three survivors of
+# the mutant check whose clock gate stays shut in reset (design review DR-27)
+case-reset:
+	$(call reset_case,reset_hreadyout,rtl/cle_ahb_if.sv,RESET: ahb_hreadyout is unknown)
+	$(call reset_case,mutant_gate_fetch,rtl/cle_bank_sched.sv,u_slice_4\.u_bank_sched\.g_origin\[1\]\.u_gate_fetch\..* passed no edge)
+	$(call reset_case,mutant_gate_broadcast,rtl/cle_broadcast.sv,u_broadcast\.g_slice\[1\]\.u_gate\..* passed no edge)
+	$(call reset_case,mutant_gate_slot,rtl/cle_interp.sv,u_interp\.g_slot\[20\]\.u_gate\..* passed no edge)
+
+# Proof of the fill unit's pair timing (design review DR-27)
+FORMAL_DIR ?= $(CHECK_DIR)/formal
+FILL_PAIR_RTL ?= rtl/cle_fill.sv
+FILL_PAIR_DIR ?= $(FORMAL_DIR)/fill_pair
+prove-fill-pair:
+	@rm -rf $(FILL_PAIR_DIR); mkdir -p $(FILL_PAIR_DIR)
+	sed -e 's|@MODEL@|$(abspath tests/formal/clock_gate_model.sv)|' -e 's|@GATE@|$(abspath rtl/cle_clock_gate.sv)|' \
+		-e 's|@FILL@|$(abspath $(FILL_PAIR_RTL))|' tests/formal/fill_pair.sby.in > $(FILL_PAIR_DIR)/fill_pair.sby
+	sby -f -d $(FILL_PAIR_DIR)/run $(FILL_PAIR_DIR)/fill_pair.sby 2>&1 | tee $(FILL_PAIR_DIR)/proof.log
+	@grep -q 'DONE (PASS, rc=0)' $(FILL_PAIR_DIR)/proof.log && echo "FILL PAIR PROOF PASS"
+
+# The proof on a fill unit whose level 2 pairs also wait for a cycle without a
+# beat must fail at the first assertion. Its counterexample is over 200 cycles
+# long and takes minutes to find, so check-cases leaves it out.
+FILL_PAIR_LINE = $(shell grep -n 'assert (!(g_level\[2\]\.produced_even && pair_valid\[2\]))' rtl/cle_fill.sv | cut -d: -f1)
+case-fill-pair:
+	$(call edited_rtl,fill_pair_beat_wait,rtl/cle_fill.sv)
+	$(call expect_failure,fill_pair_beat_wait,$(CASE_MAKE) prove-fill-pair FILL_PAIR_DIR=$(CASE_DIR)/fill_pair_beat_wait/proof \
+		FILL_PAIR_RTL=$(CASE_DIR)/fill_pair_beat_wait/cle_fill.sv,Assert failed in cle_fill: cle_fill.sv:$(FILL_PAIR_LINE)\.)
+
+# $(call bench_case,CASE,FILE,REASON): the whole bench, as the sign-off runs it,
+# on a copy of the project with FILE edited
+define bench_case
+	$(call edited_rtl,$(1),$(2))
+	@mkdir -p $(CASE_DIR)/$(1)/tree
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(CASE_DIR)/$(1)/tree
+	cp $(CASE_DIR)/$(1)/$(notdir $(2)) $(CASE_DIR)/$(1)/tree/$(2)
+	$(call expect_failure,$(1),(cd $(CASE_DIR)/$(1)/tree && signoff run signoff/ongole_cle.toml \
+		-j $(SIGNOFF_CORES) --only bench --out $(abspath $(CASE_DIR))/$(1)/out),$(3))
+endef
+
+# Three survivors of the mutant check against the bench's runs and the RTL's
+# assertions (design review DR-27). Each runs the whole bench, so check-cases
+# leaves them out; make -j3 case-mutants runs them side by side.
+.PHONY: case-mutants case-ps-valid-reset case-write-valid-reset case-pending-wait
+case-mutants: case-ps-valid-reset case-write-valid-reset case-pending-wait
+case-ps-valid-reset:
+	$(call bench_case,mutant_ps_valid_reset,rtl/cle_slice.sv,fail run/test=core_reset.*ps_valid 1 fill_busy . two to four edges after its reset)
+case-write-valid-reset:
+	$(call bench_case,mutant_write_valid_reset,rtl/cle_lane_align.sv,fail run/test=core_reset.*window write valid in the cycle after a reset edge)
+case-pending-wait:
+	$(call bench_case,mutant_pending_wait,rtl/cle_query_intake.sv,fail run/test=gaps.*slice returns differ from the copy of the lane schedule)
 
 case-equiv:
 	$(call case_layout,equiv_inverted_output)
@@ -380,8 +428,8 @@ CI_LOGS = $(CI_BUILD)/logs
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SETTINGS = LEVEL=cle_slice CI_BUILD=$(CI_BUILD) FLOW_BUILD=$(abspath $(CI_BUILD))/flow \
 	CHECK_DIR=$(CI_BUILD)/checks EARLY_OUT=$(CI_BUILD)/signoff
-CI_STEPS = ci-bench check-reset synth-slice synth-top place-slice check-flow-logs check-floorplan check-scan \
-	check-cases early-slice-placed early-top equiv-slice
+CI_STEPS = ci-bench check-reset prove-fill-pair synth-slice synth-top place-slice check-flow-logs check-floorplan \
+	check-scan check-cases early-slice-placed early-top equiv-slice
 
 .PHONY: ci-bench
 ci-bench:
@@ -396,8 +444,8 @@ CI_CORES ?= 15
 CI_LANES = bench slice checks
 CI_LANE_bench = ci-bench
 CI_LANE_slice = synth-slice place-slice equiv-slice
-CI_LANE_checks = check-reset synth-top early-top check-flow-logs check-floorplan check-scan check-cases \
-	early-slice-placed
+CI_LANE_checks = check-reset prove-fill-pair synth-top early-top check-flow-logs check-floorplan check-scan \
+	check-cases early-slice-placed
 CI_THREADS_bench ?= 11
 CI_THREADS_slice ?= 2
 CI_THREADS_checks ?= 2
@@ -508,7 +556,8 @@ SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
 signoff_scan = check-scan,LEVEL=cle_slice,SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/cle_slice \
 	check-scan,LEVEL=ongole_cle,SCAN_DESIGN=$(call $(1),ongole_cle)/6_final.odb,SLICE_SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/ongole_cle
 SIGNOFF_A0_STEPS = signoff-run-cle_slice signoff-run-ongole_cle \
-	$(call signoff_scan,FLOW_RESULTS,A0) check-reset check-flat-timing \
+	$(call signoff_scan,FLOW_RESULTS,A0) check-reset case-reset prove-fill-pair case-fill-pair case-mutants,-j3,SIGNOFF_CORES=4 \
+	check-flat-timing \
 	check-targets,LEVEL=cle_slice check-targets,LEVEL=ongole_cle
 SIGNOFF_B0_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call HANDOFF_B0_RESULTS,cle_slice) \
 	FLAT_TOP_RESULTS=$(call HANDOFF_B0_RESULTS,ongole_cle) FLAT_SDC=$(call HANDOFF_B0_SDC,ongole_cle) \

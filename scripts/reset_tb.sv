@@ -145,6 +145,14 @@ module cle_reset_tb;
   `WATCH_SLICE(6)
   `WATCH_SLICE(7)
 
+  // Every clock gate must open while the core reset holds (design review
+  // DR-11), so that the registers behind it load in reset. The watch runs
+  // from the edge at which the reset has reached every unit to the release.
+  localparam int GATE_WATCH_FROM = 12;
+  bit gates_watched = 1'b0;
+  int gates_closed = 0;
+  int gates_seen = 0;
+
   // Read one register over the bus
   task automatic read_register(input logic [11:0] address);
     int waited;
@@ -198,8 +206,20 @@ module cle_reset_tb;
 
     // Apply both resets from an unknown start
     $display("RESET: both resets asserted for %0d core cycles", RESET_CYCLES);
-    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (GATE_WATCH_FROM) @(posedge clk);
     #(DRIVE_DELAY);
+    gates_watched = 1'b1;
+    repeat (RESET_CYCLES - GATE_WATCH_FROM) @(posedge clk);
+    #(DRIVE_DELAY);
+    gates_watched = 1'b0;
+    -> gates_judged;
+    #(DRIVE_DELAY);
+    if (gates_seen == 0) begin
+      $display("RESET: no clock gate was watched");
+      errors++;
+    end else begin
+      $display("RESET: %0d clock gates watched, %0d passed no edge in the reset", gates_seen, gates_closed);
+    end
     rst_n = 1'b1;
     @(posedge hclk);
     #(DRIVE_DELAY);
@@ -219,12 +239,15 @@ module cle_reset_tb;
 
     // Report the verdict
     if (errors == 0) begin
-      $display("RESET CHECK PASS: no control output or gated register unknown after %0d cycles", WATCH_CYCLES);
+      $display("RESET CHECK PASS: every clock gate open in reset, no watched output or register unknown after %0d cycles",
+               WATCH_CYCLES);
     end else begin
-      $error("RESET CHECK FAIL: %0d unknown values after reset", errors);
+      $error("RESET CHECK FAIL: %0d unknown values or shut clock gates", errors);
     end
     $finish;
   end
+
+  event gates_judged;
 
   // Watchdog
   initial begin
@@ -234,3 +257,29 @@ module cle_reset_tb;
   end
 
 endmodule
+
+// Counts the edges that one clock gate passes while the check watches
+module cle_reset_gate_watch (
+  input logic gated_clk
+);
+
+  int edges = 0;
+
+  always @(posedge gated_clk) begin
+    if (cle_reset_tb.gates_watched && gated_clk === 1'b1) begin
+      edges++;
+    end
+  end
+
+  always @(cle_reset_tb.gates_judged) begin
+    cle_reset_tb.gates_seen++;
+    if (edges == 0) begin
+      $display("RESET: clock gate %m passed no edge in the reset");
+      cle_reset_tb.gates_closed++;
+      cle_reset_tb.errors++;
+    end
+  end
+
+endmodule
+
+bind cle_clock_gate cle_reset_gate_watch u_reset_watch (.gated_clk(gated_clk));
