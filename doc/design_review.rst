@@ -15,7 +15,8 @@ same databases. B0 results come from the trial and ECO stages recorded in
 ``runs/b0.rst``. The make signoff run of 5253e14 (``runs/make_signoff.rst``)
 repeated the sign-off runs and the project's checks on the released design,
 with 12 testbench runs, and all passed. DR-23 to DR-26 concern the released
-repository, and their states come from that run.
+repository, and their states come from that run. DR-27 concerns release
+1.0.1, and its state comes from the make signoff run of 98ab6a5.
 
 .. list-table::
    :header-rows: 1
@@ -289,14 +290,34 @@ repository, and their states come from that run.
        build folder and an empty HOME, at commit 6c0305f. The bench lane
        took 521 s and the slice's equivalence 531 s. Two short layout
        sessions of one thread ran beside it in its first minute
+   * - DR-27
+     - Seven mutants survived the testbench in the make signoff run of 1.0
+       with no test that killed them, and the review table misdescribed the
+       slice's survivor at ``cle_fill.sv:197`` as a lost reset term.
+     - moderate
+     - No change to the design or to the mutant draw. The four-state reset
+       check also requires every clock gate to open in reset. New assertions
+       fix the slice's outputs through its reset and ``write_valid`` after a
+       reset edge, and the specification states them. Assertions in the fill
+       unit, proved for any inputs, show that the fill survivor changes no
+       write.
+     - The survivors' table below, each row with its test and its case
+     - closed in make signoff of 98ab6a5: six survivors are killed by a
+       named test in a case run, and one (slice, 9) is shown unreachable.
+       The slice's mutant check now catches 102 itself (100% of control
+       mutants); the top's figures stay at 86.7% and 95.0%
 
 Limits of the tests
 -------------------
 
 * DR-11. ``make check-reset`` watches the outputs, the register values read
   back over AHB, and the ``ps_valid``, ``fill_busy``, ``bc_entry`` and
-  ``bc_origin`` pins of each slice. Other gated registers (FIFO entries, lane
-  buffer slots, reorder slots) are seen only where they reach these.
+  ``bc_origin`` pins of each slice, and it requires each of the 844 clock
+  gates to pass an edge in the last 12 of the 24 reset cycles. It sees a gate
+  whose reset term is missing, but not a gated register that loads an unknown
+  value in reset, such as the fill unit's pair registers, which take pooled
+  pixels from banks not yet written. Those are
+  seen only where they reach the watched pins.
 * DR-13. The access after the one-cycle fabric reset in fabric_reset reads
   BEATS, whose value differs from that of the abandoned read of ID, so an
   access completed on the stale acknowledge would return the wrong value. At
@@ -314,24 +335,154 @@ Limits of the tests
   judge data stability or reset domains.
 * The gaps runs do not check latency, because ``corr_ready`` stalls move the
   first beat. The fixed latency of DR-1 is checked in workload and in the other
-  runs that keep ``corr_ready`` high.
+  runs that keep ``corr_ready`` high. The lane cycles that the intake's copy
+  of the schedule starts are checked against slice 0's returns in every cycle
+  of every run by an assertion in ``ongole_cle.sv``, but the bench itself does
+  not time ``qry_ready`` against the issue hold.
 * fabric_reset runs with one seed at 0.909 ns and another at 10 ns, so each of
   its three fabric resets falls at two points of an access in all.
-* Mutants that survive the bench in the make signoff run, above the bars of
-  85% and 70% but without a test that kills them yet:
 
-  - Four clock-gate enables that open the gate during reset, so that the
-    registers behind it take their synchronous reset, survive with the reset
-    term removed: ``cle_bank_sched.sv:219`` and ``cle_broadcast.sv:91`` and
-    ``cle_interp.sv:275`` at the top (ongole_cle.4), ``cle_fill.sv:197`` in the
-    slice (cle_slice.7). The registers then keep their values through a core
-    reset, and no run shows the difference at an output. The
-    four-state reset check (``make check-reset``) watches such registers only
-    where they reach its list of pins (DR-11).
-  - ``cle_lane_align.sv:24`` (``write_valid`` without its reset) and
-    ``cle_slice.sv:276`` (``ps_valid`` without its reset). Both registers load
-    their input in every cycle outside reset, so the mutant differs only during
-    a core reset and in the cycle after it.
-  - ``cle_query_intake.sv:54``, where ``pending_wait`` counts down past zero.
-    It has not been analysed further.
+Survivors of the mutant check
+-----------------------------
 
+The make signoff run of 1.0 left seven mutants alive (cle_slice.7 and
+ongole_cle.4). The table names each as its mutants file does, with the test
+that now kills it and the run that shows it. The mutant check builds its
+mutants from the RTL as Yosys reads it, which drops the RTL's assertions, and
+at the top it mutates every module, so a mutant that only an assertion or
+the four-state reset check sees stays a survivor in its figures. Each case
+below therefore applies the mutant to a copy of the RTL with a sed script in
+``tests/cases`` and expects the named test to fail on it. Three mutants sit in
+one instance of a generate loop, and their case limits the change to that
+instance; ``cle_bank_sched.sv:219`` was drawn in ``u_slice_4``, but the slice
+is one module, so its case changes the gate in all eight slices and the check
+must name ``u_slice_4``'s among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Level, number
+     - Place and change
+     - Test that kills it
+     - Run that shows it
+   * - slice, 9
+     - ``rtl/cle_fill.sv:197: u_fill.g_level[2].produced_odd inverted in
+       'produced_odd | ~rst_n', in the logic of
+       u_fill.g_level[2].g_pair[1].u_gate.enable``
+     - None can: no input reaches it (the worked case below). The two
+       assertions at the end of ``cle_fill.sv`` that the case rests on run in
+       every bench run, and ``make prove-fill-pair`` proves them for any
+       inputs
+     - make signoff of 98ab6a5: ``prove-fill-pair`` proved both assertions in
+       2 s, and ``case-fill-pair`` saw the proof fail at the first one. The
+       bench runs of cle_slice.8 and ongole_cle.5 passed with them.
+       cle_slice.8's mutant check still lists the mutant as survived
+   * - slice, 102
+     - ``rtl/cle_slice.sv:276: reset_n stuck at 1 in 'if (!reset_n) begin',
+       in the logic of ps_valid``
+     - The assertion ``g_reset_check`` in ``ongole_cle.sv`` on each slice's
+       ``ps_valid`` and ``fill_busy``, two to four edges after its reset pin
+       is low, in core_reset (seeds 1 and 2)
+     - cle_slice.8's own mutant check catches it (core_reset, seed 2), since
+       the top's RTL keeps its assertions there; ``case-ps-valid-reset`` in
+       make signoff of 98ab6a5 fails both core_reset runs
+   * - top, 5
+     - ``rtl/cle_bank_sched.sv:219: '~rst_n' stuck at 0, in the logic of
+       u_slice_4.u_bank_sched.g_origin[1].u_gate_fetch.enable``
+     - ``make check-reset``: the gate passes no edge in reset
+     - ``case-reset`` in make signoff of 98ab6a5 names ``u_slice_4``'s gate
+       with the seven others that the case changes. The check without the
+       gate watch passed on it
+   * - top, 11
+     - ``rtl/cle_broadcast.sv:91: '~rst_n' stuck at 0, in the logic of
+       u_broadcast.g_slice[1].u_gate.enable``
+     - ``make check-reset``: the gate passes no edge in reset, and
+       ``u_slice_1``'s ``bc_entry`` and ``bc_origin`` are unknown after it
+     - ``case-reset`` in make signoff of 98ab6a5. The check without the gate
+       watch already failed on it
+   * - top, 12
+     - ``rtl/cle_lane_align.sv:24: u_slice_0.reset_n stuck at 1 in
+       'write_valid <= 1'b0;', in the logic of u_slice_0.u_lane_align.write_valid``
+     - The assertion in ``cle_slice.sv`` that ``write_valid`` is low in the
+       cycle after a reset edge, in core_reset (seeds 1 and 2)
+     - ``case-write-valid-reset`` in make signoff of 98ab6a5 fails both
+       core_reset runs. ongole_cle.5's mutant check still lists it as
+       survived
+   * - top, 14
+     - ``rtl/cle_query_intake.sv:54: 'pending_wait != 2'd0' stuck at 1 in
+       'pending_wait - {1'b0, pending_wait != 2'd0}', in the logic of
+       u_intake.pending_wait_next``
+     - The assertion in ``ongole_cle.sv`` that slice 0 returns each lane
+       cycle three edges after the intake's copy of the schedule starts it,
+       in gaps (seeds 1 and 2)
+     - ``case-pending-wait`` in make signoff of 98ab6a5 fails both gaps runs.
+       ongole_cle.5's mutant check still lists it as survived
+   * - top, 103
+     - ``rtl/cle_interp.sv:275: u_broadcast.rst_n stuck at 1 in '~rst_n', in
+       the logic of u_interp.g_slot[20].u_gate.enable``
+     - ``make check-reset``: the gate passes no edge in reset
+     - ``case-reset`` in make signoff of 98ab6a5. The check without the gate
+       watch passed on it
+
+Mutant 9, worked through
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant is not a lost reset term. It inverts ``produced_odd``, the
+functional term, in the enable of one of the four registers that hold level
+2's pixel pair: quarter 1, bits 63 to 32, which takes the upper half of the
+stored even pixel (``even[63:32]``). That register then loads at every edge
+except the edge of the odd pixel, and at every edge in reset as before.
+
+1. Let the even pixel of a pair be stored at edge p0, its odd pixel come at
+   edge t1, and the next even pixel of level 2 at edge p. ``even[63:32]``
+   holds the pair's value E from p0 + 1 to p.
+2. The design loads E at t1. The mutant skips t1, but it loaded at t1 - 1,
+   and its value there is E as long as p0 <= t1 - 2. The second assertion
+   (no level 2 pixels in successive cycles) gives that.
+3. From t1 + 1 on, the mutant keeps loading ``even[63:32]``, which stays E
+   until edge p. It loads the next pixel's value at p + 1, so it holds E in
+   every cycle up to p + 1.
+4. The pair is read in one place only: ``grant_data``, which feeds the write
+   data register and the pooling sums, takes ``pair_data[2]`` only in a cycle
+   c in which ``grant[2]`` is high, and that cycle writes the pair to a bank.
+   ``pair_valid[2]`` rises after t1 and stays high up to c. The first
+   assertion (no even pixel of level 2 while ``pair_valid[2]`` is high) puts
+   c before p.
+5. So at c both hold E and write the same word. A fill start clears
+   ``pair_valid``, so a pair cut off by it is never written, and after a start
+   or reset the next pixel is even again. Both versions load at every edge in
+   reset.
+
+No bank write, output or other register differs, so no test can kill the
+mutant. The two assertions are proved by ``make prove-fill-pair`` (an open
+model checker, the property-directed reachability of ABC, on
+``rtl/cle_fill.sv`` alone with free inputs, from any state once the reset has
+held for eight edges, together with the unit's three other assertions), and
+``make case-fill-pair`` shows the proof failing at the first assertion on a
+fill whose level 2 pairs also wait for a cycle without a beat. The
+counterexample there is over 200 cycles long, because a level 2 pixel needs
+four rows of level 0. Level 1 has no such margin: its pair can still wait
+when the next even pixel comes, so the assertions hold for level 2 alone.
+
+Mutant 14, worked through
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The intake copies the slices' lane schedule to count the lane cycles that
+accepted queries have not yet started, and ``qry_ready`` follows that count.
+A command that reaches the copy sets ``pending_wait`` to 2, which counts down
+to 0 and, in the design, stays there, so the copy's ``lane_ready`` is high
+from then until the command starts. In the mutant the count runs on past 0 to
+3, 2, 1, 0 while the command waits, so ``lane_ready`` is high in one cycle of
+four only. The command waits like that whenever the hold or a running query
+keeps it from starting when its wait has ended: the issue hold of the
+gaps runs' ``corr_ready`` stalls stops the lanes after a query was admitted,
+and the new command then reaches the copy while the running query still has
+lane cycles to run. When the running query's lane cycle 51 passes, or the
+hold falls, the slices start the command in the next cycle and the copy
+starts it one to three cycles later. The assertion in ``ongole_cle.sv`` that
+compares slice 0's ``ps_valid`` with the copy's ``lane_start`` three edges
+earlier fails three edges later. At the ports the copy's count stays one to three
+lane cycles high, so the next query's ``qry_ready`` rises that much later; the
+correlations and their order do not change, which is why no check of the
+bench's scoreboard sees it.

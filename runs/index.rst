@@ -161,6 +161,42 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 5,840
+   * - cle_slice.8
+     - slice, make signoff of 98ab6a5
+     - SIGNOFF PASS
+     - +18.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,315
+   * - ongole_cle.5
+     - top, make signoff of 98ab6a5
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 5,840
+   * - cle_slice_b0.3
+     - B0 slice, make signoff of 98ab6a5
+     - SIGNOFF PASS
+     - +18.7
+     - 0
+     - +6.5 (10 ps)
+     - 0
+     - 0
+     - 4,316
+   * - ongole_cle_b0.3
+     - B0 top, make signoff of 98ab6a5
+     - SIGNOFF PASS
+     - +12.9
+     - 0
+     - +9.3 (10 ps)
+     - 0
+     - 0
+     - 5,840
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, and make_signoff.rst for
 the runs that sign the design off.

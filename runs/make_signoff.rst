@@ -1,7 +1,170 @@
-make signoff of 5253e14
-=======================
+Runs of make signoff
+====================
 
-This is the run that signs the design off. ``make signoff SIGNOFF_CORES=12
+Each section records one ``make signoff`` run that signed a release off,
+the newest first.
+
+Release 1.0.1: make signoff of 98ab6a5
+--------------------------------------
+
+This is the run that signs release 1.0.1 off. ``make signoff SIGNOFF_CORES=12
+SIGNOFF_RUN_ARGS=--record`` ran from a fresh clone of commit 98ab6a5, with
+``build/`` linked to a new, empty folder, and rebuilt both levels from RTL to
+GDS, A0 and then B0, with the flow's fixed 8 threads, the ECO's 4 and
+sign-off on 12. It started at 09:01:30 on 23 December 2026 and ended at
+13:50:03, 4 h 49 min in all.
+Its four sign-off runs are named cle_slice.8, ongole_cle.5, cle_slice_b0.3
+and ongole_cle_b0.3 in ``runs/index.rst``.
+
+An earlier start, from commit 2db06d8, whose tree differs from 98ab6a5's
+only in ``tools/README.rst``, passed every A0 step and the slice's B0
+sign-off run, and was cut off by a machine restart during the B0 top's
+sign-off run. It is not counted, and this run repeats it whole.
+
+From 11:11:22 to 11:19:52 a rebuild of 1.0's layout (commit 5253e14, eight
+threads at a lower priority) ran beside it, during ``case-mutants``,
+``check-flat-timing``, ``check-targets`` and the two ECO steps, so the wall
+times of those steps are longer than on an idle machine. The sign-off runs
+took longer than in 1.0's run, the tops' most of all: each top run ends when
+its DRC does (at 5,497 s of the A0 top's 5,507 s). Nothing else ran beside
+the sign-off runs.
+
+Steps
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - Synthesis, slice and top
+     - built
+     - 17 s
+   * - Slice layout to GDS, and its views
+     - built
+     - 146 s
+   * - Top layout to GDS
+     - built
+     - 216 s
+   * - ``signoff run signoff/cle_slice.toml``
+     - SIGNOFF PASS, 28 checks
+     - 1,615 s
+   * - ``signoff run signoff/ongole_cle.toml``
+     - SIGNOFF PASS, 29 checks
+     - 5,507 s
+   * - ``make check-scan``, slice and top (A0, routed databases)
+     - pass, 4 and 5 chains
+     - 3 s and 8 s
+   * - ``make check-reset``
+     - pass
+     - 1 s
+   * - ``make case-reset``
+     - 4 cases, each failing as expected
+     - 4 s
+   * - ``make prove-fill-pair``
+     - proved
+     - 3 s
+   * - ``make case-fill-pair``
+     - 1 case, the proof failing as expected
+     - 232 s
+   * - ``make -j3 case-mutants SIGNOFF_CORES=4``
+     - 3 cases, each failing as expected
+     - 390 s
+   * - ``make check-flat-timing`` (A0, func and shift at SS and FF)
+     - pass, 4 sessions
+     - 72 s
+   * - ``make check-targets``, slice and top
+     - pass, 3 checks each
+     - 1 s each
+   * - B0 ECO of the slice (``b0-slice``)
+     - built, 21 instances changed
+     - 48 s
+   * - B0 ECO of the top (``b0-top``)
+     - built, 47 instances changed
+     - 89 s
+   * - ``signoff run signoff/cle_slice_b0.toml``
+     - SIGNOFF PASS, 29 checks
+     - 1,998 s
+   * - ``signoff run signoff/ongole_cle_b0.toml``
+     - SIGNOFF PASS, 30 checks
+     - 6,878 s
+   * - ``make check-flat-timing`` (B0)
+     - pass, 4 sessions
+     - 73 s
+   * - ``make check-scan``, slice and top (B0, routed databases)
+     - pass, 4 and 5 chains
+     - 3 s and 8 s
+
+Sign-off reports
+~~~~~~~~~~~~~~~~
+
+The last lines of each run's report:
+
+.. code-block:: text
+
+   cle_slice.8
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=21349 die_area_um2=33580
+     core_area_um2=32790 cell_area_um2=4315.1 wire_length_um=3.3595e+05 power_mw=59.237
+     period_ns=0.909 setup_slack_ns=0.018205 hold_slack_ns=0.006867 timed_endpoints=20190
+     exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cle_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   ongole_cle.5
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=22485 die_area_um2=3.6887e+05
+     core_area_um2=3.652e+05 cell_area_um2=5839.7 wire_length_um=6.0508e+05 power_mw=486.96
+     period_ns=0.909 setup_slack_ns=0.012858 hold_slack_ns=0.013395 timed_endpoints=31248
+     exceptions=10 excepted_endpoints=1876 max_delays_ns=13.409 multicycles=3
+   SIGNOFF PASS ongole_cle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   cle_slice_b0.3
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=21349 die_area_um2=33580
+     core_area_um2=32790 cell_area_um2=4315.8 wire_length_um=3.3597e+05 power_mw=59.239
+     period_ns=0.909 setup_slack_ns=0.018716 hold_slack_ns=0.006476 timed_endpoints=20190
+     exceptions=2 excepted_endpoints=0 b0_changed_cells=21 b0_changed_pct=0.070595
+   SIGNOFF PASS cle_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   ongole_cle_b0.3
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=22485 die_area_um2=3.6887e+05
+     core_area_um2=3.652e+05 cell_area_um2=5840.4 wire_length_um=6.0508e+05 power_mw=486.97
+     period_ns=0.909 setup_slack_ns=0.012894 hold_slack_ns=0.009334 timed_endpoints=31248
+     exceptions=10 excepted_endpoints=1876 max_delays_ns=13.409 multicycles=3 b0_changed_cells=47
+     b0_changed_pct=0.11744
+   SIGNOFF PASS ongole_cle_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The run ended with ``signoff: 19 passed, 0 failed:``.
+
+The mutant checks name the same survivors as 1.0's runs, less the slice's
+mutant 102. The slice's run
+caught 29 of 30 (96.7%) and every control mutant (100%, against 95.0% in
+1.0): mutant 102 (``ps_valid`` without its reset) now fails the bench at the
+top's ``g_reset_check`` assertion. Its one survivor is mutant 9, which no
+input reaches (``doc/design_review.rst``). The top's run still lists mutants
+5, 11, 12, 14 and 103 (86.7% and 95.0%), because its mutants are built from
+the RTL without its assertions and judged by the bench alone; the cases
+above apply each of them to the RTL and show the test that kills it failing.
+
+With ``--record`` the record check is not applicable and each run writes its
+figures to ``runs/signoff.csv``. The file came out byte for byte equal to the
+committed one, so every recorded figure equals that of 1.0's runs.
+
+Equality with 1.0
+~~~~~~~~~~~~~~~~~
+
+After the run, the build folder was compared file by file with the rebuild
+of commit 5253e14 named above (``make signoff-build b0-slice b0-top`` in a
+fresh clone with its own empty build folder). Both synthesis netlists, every
+database of the layout flow from synthesis to ``6_final.odb``, and the routed
+DEF, netlist, SPEF and SDC of both levels in both steppings are byte-identical,
+as are the slice's abstract and its three timing views in both steppings. The
+four final GDS files differ only in the dates of their library and structure
+records: a comparison with those dates set to zero found every record equal,
+and it reported a difference on a copy with one byte changed.
+
+Release 1.0: make signoff of 5253e14
+------------------------------------
+
+This is the run that signed release 1.0 off. ``make signoff SIGNOFF_CORES=12
 SIGNOFF_RUN_ARGS=--record`` ran from a fresh clone of commit 5253e14, with
 ``build/`` linked to a new, empty folder, and rebuilt both levels from RTL to
 GDS, A0 and then B0, with the flow's fixed 8 threads and sign-off on 12. It
@@ -15,7 +178,7 @@ changes to the testbench and to the tool settings left behind. The third, of
 limit of 12, and commit 5253e14 dropped two of the three runs at 10 ns.
 
 Steps
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +234,7 @@ DRC is the longest part of its runs. Run one after another, the whole fits
 well inside a session, so no steps were run side by side.
 
 Sign-off reports
-----------------
+~~~~~~~~~~~~~~~~
 
 The last lines of each run's report:
 
@@ -116,7 +279,7 @@ netlist of both levels in both steppings, and A0's SPEF, are byte-identical to
 those of the earlier sessions' builds. The GDS files differ only in the dates that they carry.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 Every project check that ``make signoff`` calls passed. The flat timing of
 the top with all eight slices gave setup +17.5 ps at SS and hold +10.9 ps at
@@ -130,7 +293,7 @@ for all four (4 chains in the slice, 5 at the top), and ``make signoff`` now
 runs it there (commit 6c0305f).
 
 After the run
--------------
+~~~~~~~~~~~~~
 
 On the same build folder, ``make handoff`` wrote 13 files a level for A0 and
 15 for B0, each folder with its manifest (the views in 55 s, and again from a
