@@ -161,6 +161,22 @@ four final GDS files differ only in the dates of their library and structure
 records: a comparison with those dates set to zero found every record equal,
 and it reported a difference on a copy with one byte changed.
 
+After the run
+~~~~~~~~~~~~~
+
+``make handoff`` on the same build folder, and on the rebuild of 5253e14,
+wrote 13 files a level for A0 and 15 for B0 in 105 s each. Every view is
+byte-identical between the two (GDS up to dates, by the comparison above).
+The manifests differ in the commit that they name, in the flow stamps, whose
+settings hold the clone's path, and in the GDS checksums, and the B0 change
+lists in the two paths that they print.
+
+``.ci/run`` from a fresh clone of 98ab6a5 with an empty build folder then
+passed its 13 steps in 1,304 s, over the aim of 20 minutes. Its slice lane
+ended last, with the equivalence at 1,203 s against 531 s in 1.0's CI run,
+and the two hand-off builds ran beside that lane's last five minutes on
+free cores.
+
 Release 1.0: make signoff of 5253e14
 ------------------------------------
 
