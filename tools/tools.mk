@@ -80,6 +80,14 @@ build/synth/ongole_cle/synth.v: SYNTH_FIGURES += aim 0.88
 build/synth/ongole_cle/synth.v: tools/synth.tcl constraints/ongole_cle.sdc design.json $(TOP_RTL) FORCE
 	$(call synthesize,ongole_cle,constraints/ongole_cle.sdc,$(TOP_RTL),cle_slice,,)
 
+# The 1.2 GHz grade: the same RTL against the grade's constraints
+build/synth/cle_slice_1200/synth.v: tools/synth.tcl grade/cle_slice_1200.sdc designs/cle_slice.json $(SLICE_RTL) FORCE
+	$(call synthesize,cle_slice,grade/cle_slice_1200.sdc,$(SLICE_RTL),,$(FAKERAM_LIB),$(FAKERAM_LEF))
+
+build/synth/ongole_cle_1200/synth.v: SYNTH_FIGURES += aim 0.88
+build/synth/ongole_cle_1200/synth.v: tools/synth.tcl grade/ongole_cle_1200.sdc design.json $(TOP_RTL) FORCE
+	$(call synthesize,ongole_cle,grade/ongole_cle_1200.sdc,$(TOP_RTL),cle_slice,,)
+
 # Simulation, in four states
 SIM            ?= poppy
 SIM_THREADS    ?= 4
