@@ -29,10 +29,17 @@ ifneq ($(ECO_MK),)
 include $(ECO_MK)
 endif
 
+# The 1.2 GHz speed grade (grade/grade.mk), after flow/flow.mk whose
+# stages it runs on its own variant
+include grade/grade.mk
+
 # Synthesis
 synth: synth-slice synth-top
 synth-slice: build/synth/cle_slice/synth.v
 synth-top: build/synth/ongole_cle/synth.v
+.PHONY: grade-synth-slice grade-synth-top
+grade-synth-slice: build/synth/cle_slice_1200/synth.v
+grade-synth-top: build/synth/ongole_cle_1200/synth.v
 
 # Constraints on the synthesized netlists
 early: early-slice early-top

@@ -12,14 +12,17 @@ SLICE_SDC ?= $(FLOW_ROOT)/constraints/cle_slice.sdc
 TOP_NETLIST ?= $(FLOW_ROOT)/build/synth/ongole_cle/synth.v
 TOP_SDC ?= $(FLOW_ROOT)/constraints/ongole_cle.sdc
 
-FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+# $(1) level, $(2) the flow variant, base where empty
+FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(if $(2),$(2),base)
 FLOW_STAMPS = $(FLOW_BUILD)/$(1)/stamps
 FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_ROOT)/constraints/*))
 
-# One call of the stock flow on a level: $(1) level, $(2) steps and settings
+# One call of the stock flow on a level: $(1) level, $(2) steps and settings,
+# $(3) the flow variant, base where empty
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_DIR)/orfs.mk \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	$(if $(3),FLOW_VARIANT=$(3)) \
 	NUM_CORES=$(FLOW_CORES) \
 	$(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
 	$(2)
@@ -30,21 +33,22 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_DIR)
 # Under make -n a stage's line still runs, because it calls make, so it
 # stops at once and leaves its stamp alone.
 FLOW_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
-# $(1) level, $(2) stage, $(3) input files, $(4) steps and settings, $(5) result file
+# $(1) level, $(2) stage, $(3) input files, $(4) steps and settings, $(5) result
+# file, $(6) the flow variant, base where empty, whose stamps take its name
 define flow_stage
 	@mkdir -p $(call FLOW_STAMPS,$(1))
 	@for input in $(3); do \
-	  test -f $$input || { echo "flow: $(1) $(2) misses its input $$input"; exit 1; }; \
+	  test -f $$input || { echo "flow: $(1)$(if $(6), $(6)) $(2) misses its input $$input"; exit 1; }; \
 	done
 	@sum=$$( { echo '$(4)'; cat $(3); } | sha256sum | cut -c1-64 ); \
-	stamp=$(call FLOW_STAMPS,$(1))/$(2); \
-	if [ -n "$(FLOW_DRY_RUN)" ]; then echo "flow: $(1) $(2), dry run"; exit 0; fi; \
-	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && [ -f $(call FLOW_RESULTS,$(1))/$(5) ]; then \
-	  echo "flow: $(1) $(2) is up to date"; \
+	stamp=$(call FLOW_STAMPS,$(1))/$(if $(6),$(6)_)$(2); \
+	if [ -n "$(FLOW_DRY_RUN)" ]; then echo "flow: $(1)$(if $(6), $(6)) $(2), dry run"; exit 0; fi; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && [ -f $(call FLOW_RESULTS,$(1),$(6))/$(5) ]; then \
+	  echo "flow: $(1)$(if $(6), $(6)) $(2) is up to date"; \
 	else \
-	  echo "flow: $(1) $(2) starts"; \
+	  echo "flow: $(1)$(if $(6), $(6)) $(2) starts"; \
 	  rm -f $$stamp; \
-	  $(call flow_make,$(1),$(4)) && echo $$sum > $$stamp; \
+	  $(call flow_make,$(1),$(4),$(6)) && echo $$sum > $$stamp; \
 	fi
 endef
 

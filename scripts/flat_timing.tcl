@@ -406,6 +406,11 @@ foreach {side check} $sides {
 if {$paths_file ne ""} {
   close $paths_file
 }
+
+# Further reports of a session, read between runs
+if {[env_or FLAT_EXTRA ""] ne ""} {
+  source $::env(FLAT_EXTRA)
+}
 puts [format "flat: timing took %.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Report the verdict

@@ -1,0 +1,111 @@
+# 1.2 GHz speed grade
+#
+# A third build of both levels beside A0 and B0, from the same RTL in the
+# same outlines with the same pins: the flow's stages on its variant g1200,
+# with the grade's netlists and constraints. Its stamps are
+# build/flow/LEVEL/stamps/g1200_STAGE, and its results
+# build/flow/LEVEL/results/asap7/LEVEL/g1200.
+
+GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+GRADE = g1200
+GRADE_RESULTS = $(call FLOW_RESULTS,$(1),$(GRADE))
+
+GRADE_SLICE_NETLIST ?= $(FLOW_ROOT)/build/synth/cle_slice_1200/synth.v
+GRADE_SLICE_SDC ?= $(GRADE_DIR)/cle_slice_1200.sdc
+GRADE_TOP_NETLIST ?= $(FLOW_ROOT)/build/synth/ongole_cle_1200/synth.v
+GRADE_TOP_SDC ?= $(GRADE_DIR)/ongole_cle_1200.sdc
+# Settings of the grade's own beside those of the level's config.mk
+GRADE_LAYOUT_SETTINGS ?=
+
+# Slice
+GRADE_SLICE = $(call GRADE_RESULTS,cle_slice)
+GRADE_SLICE_STAMPS = $(SLICE_STAMPS)/$(GRADE)
+GRADE_SLICE_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_SLICE_NETLIST) SDC_FILE=$(GRADE_SLICE_SDC) $(GRADE_LAYOUT_SETTINGS)
+GRADE_SLICE_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl VIEWS_SOURCE=6_final $(GRADE_SLICE_SETTINGS)
+
+.PHONY: grade-import-slice grade-floorplan-slice grade-place-slice grade-cts-slice grade-grt-slice \
+	grade-route-slice grade-final-slice grade-gds-slice grade-abstract-slice grade-sdc-slice
+grade-import-slice:
+	$(call flow_stage,cle_slice,import,$(GRADE_SLICE_NETLIST) $(GRADE_SLICE_SDC) $(SLICE_CONFIG),do-yosys do-1_synth $(GRADE_SLICE_SETTINGS),1_synth.odb,$(GRADE))
+
+grade-floorplan-slice: grade-import-slice
+	$(call flow_stage,cle_slice,floorplan,$(GRADE_SLICE_STAMPS)_import $(SLICE_FLOORPLAN),do-floorplan $(GRADE_SLICE_SETTINGS),2_floorplan.odb,$(GRADE))
+
+grade-place-slice: grade-floorplan-slice
+	$(call flow_stage,cle_slice,place,$(GRADE_SLICE_STAMPS)_floorplan $(SLICE_CONFIG) $(PLACE_SCRIPTS),do-place $(GRADE_SLICE_SETTINGS),3_place.odb,$(GRADE))
+
+grade-cts-slice: grade-place-slice
+	$(call flow_stage,cle_slice,cts,$(GRADE_SLICE_STAMPS)_place $(SLICE_CONFIG) $(CTS_SCRIPTS),do-cts $(GRADE_SLICE_SETTINGS),4_cts.odb,$(GRADE))
+
+grade-grt-slice: grade-cts-slice
+	$(call flow_stage,cle_slice,grt,$(GRADE_SLICE_STAMPS)_cts $(SLICE_CONFIG) $(GRT_SCRIPTS),do-5_1_grt $(GRADE_SLICE_SETTINGS),5_1_grt.odb,$(GRADE))
+
+grade-route-slice: grade-grt-slice
+	$(call flow_stage,cle_slice,route,$(GRADE_SLICE_STAMPS)_grt $(SLICE_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(GRADE_SLICE_SETTINGS),5_route.odb,$(GRADE))
+
+grade-final-slice: grade-route-slice
+	$(call flow_stage,cle_slice,final,$(GRADE_SLICE_STAMPS)_route $(SLICE_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(GRADE_SLICE_SETTINGS),6_final.def,$(GRADE))
+
+grade-gds-slice: grade-final-slice
+	$(call flow_stage,cle_slice,gds,$(GRADE_SLICE_STAMPS)_final $(SLICE_CONFIG),do-gds $(GRADE_SLICE_SETTINGS),6_final.gds,$(GRADE))
+
+grade-abstract-slice: grade-final-slice
+	$(call flow_stage,cle_slice,views_slow,$(GRADE_SLICE_STAMPS)_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=slow $(GRADE_SLICE_VIEWS_SETTINGS),cle_slice_slow.lib,$(GRADE))
+	$(call flow_stage,cle_slice,views_typical,$(GRADE_SLICE_STAMPS)_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=typical $(GRADE_SLICE_VIEWS_SETTINGS),cle_slice_typical.lib,$(GRADE))
+	$(call flow_stage,cle_slice,views_fast,$(GRADE_SLICE_STAMPS)_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=fast $(GRADE_SLICE_VIEWS_SETTINGS),cle_slice_fast.lib,$(GRADE))
+
+grade-sdc-slice: grade-final-slice
+	$(call flow_stage,cle_slice,sdc_func,$(GRADE_SLICE_STAMPS)_final $(GRADE_SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,func) $(GRADE_SLICE_SETTINGS),cle_slice_func.sdc,$(GRADE))
+	$(call flow_stage,cle_slice,sdc_shift,$(GRADE_SLICE_STAMPS)_final $(GRADE_SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,shift) $(GRADE_SLICE_SETTINGS),cle_slice_shift.sdc,$(GRADE))
+
+# Top
+# The grade's top reads the grade's slice views and GDS, whose content is in
+# its stamps
+GRADE_TOP = $(call GRADE_RESULTS,ongole_cle)
+GRADE_TOP_STAMPS = $(TOP_STAMPS)/$(GRADE)
+GRADE_SLICE_VIEW_FILES = $(addprefix $(GRADE_SLICE)/,cle_slice.lef cle_slice_slow.lib cle_slice_typical.lib cle_slice_fast.lib)
+GRADE_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) \
+	$(TOP_LAYOUT_SETTINGS) $(GRADE_LAYOUT_SETTINGS)
+GRADE_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final $(GRADE_TOP_SETTINGS)
+
+.PHONY: grade-import-top grade-floorplan-top grade-place-top grade-cts-top grade-grt-top grade-route-top \
+	grade-final-top grade-gds-top grade-abstract-top grade-sdc-top
+grade-import-top:
+	$(call flow_stage,ongole_cle,import,$(GRADE_TOP_NETLIST) $(GRADE_TOP_SDC) $(TOP_CONFIG) $(GRADE_SLICE_VIEW_FILES),do-yosys do-1_synth $(GRADE_TOP_SETTINGS),1_synth.odb,$(GRADE))
+
+grade-floorplan-top: grade-import-top
+	$(call flow_stage,ongole_cle,floorplan,$(GRADE_TOP_STAMPS)_import $(TOP_FLOORPLAN),do-floorplan $(GRADE_TOP_SETTINGS),2_floorplan.odb,$(GRADE))
+
+grade-place-top: grade-floorplan-top
+	$(call flow_stage,ongole_cle,place,$(GRADE_TOP_STAMPS)_floorplan $(TOP_CONFIG) $(PLACE_SCRIPTS),do-place $(GRADE_TOP_SETTINGS),3_place.odb,$(GRADE))
+
+grade-cts-top: grade-place-top
+	$(call flow_stage,ongole_cle,cts,$(GRADE_TOP_STAMPS)_place $(TOP_CONFIG) $(TOP_CTS_SCRIPTS),do-cts $(GRADE_TOP_SETTINGS),4_cts.odb,$(GRADE))
+
+grade-grt-top: grade-cts-top
+	$(call flow_stage,ongole_cle,grt,$(GRADE_TOP_STAMPS)_cts $(TOP_CONFIG) $(TOP_GRT_SCRIPTS),do-5_1_grt $(GRADE_TOP_SETTINGS),5_1_grt.odb,$(GRADE))
+
+grade-route-top: grade-grt-top
+	$(call flow_stage,ongole_cle,route,$(GRADE_TOP_STAMPS)_grt $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(GRADE_TOP_SETTINGS),5_route.odb,$(GRADE))
+
+grade-final-top: grade-route-top
+	$(call flow_stage,ongole_cle,final,$(GRADE_TOP_STAMPS)_route $(TOP_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(GRADE_TOP_SETTINGS),6_final.def,$(GRADE))
+
+grade-gds-top: grade-final-top
+	$(call flow_stage,ongole_cle,gds,$(GRADE_TOP_STAMPS)_final $(TOP_CONFIG) $(GRADE_SLICE)/6_final.gds,do-gds ADDITIONAL_GDS=$(GRADE_SLICE)/6_final.gds $(GRADE_TOP_SETTINGS),6_final.gds,$(GRADE))
+
+grade-abstract-top: grade-final-top
+	$(call flow_stage,ongole_cle,views_slow,$(GRADE_TOP_STAMPS)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=slow $(GRADE_TOP_VIEWS_SETTINGS),ongole_cle_slow.lib,$(GRADE))
+	$(call flow_stage,ongole_cle,views_typical,$(GRADE_TOP_STAMPS)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=typical $(GRADE_TOP_VIEWS_SETTINGS),ongole_cle_typical.lib,$(GRADE))
+	$(call flow_stage,ongole_cle,views_fast,$(GRADE_TOP_STAMPS)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=fast $(GRADE_TOP_VIEWS_SETTINGS),ongole_cle_fast.lib,$(GRADE))
+
+grade-sdc-top: grade-final-top
+	$(call flow_stage,ongole_cle,sdc_func,$(GRADE_TOP_STAMPS)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,func) $(GRADE_TOP_SETTINGS),ongole_cle_func.sdc,$(GRADE))
+	$(call flow_stage,ongole_cle,sdc_shift,$(GRADE_TOP_STAMPS)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,shift) $(GRADE_TOP_SETTINGS),ongole_cle_shift.sdc,$(GRADE))
+
+# Timing of a placed or routed stage of the grade, for reading between runs:
+# make grade-report-stage LEVEL=ongole_cle STAGE=3_place
+.PHONY: grade-report-stage
+grade-report-stage:
+	$(call flow_make,$(LEVEL),do-report-stage REPORT_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl \
+	REPORT_SOURCE=$(STAGE) $(if $(filter ongole_cle,$(LEVEL)),$(GRADE_TOP_SETTINGS),$(GRADE_SLICE_SETTINGS)),$(GRADE))
