@@ -165,14 +165,39 @@ proc clock_gate_of {inst} {
   return ""
 }
 
+# Clock-gate units of a group in order along the way, each its mean position
+# along and its members in order along
+proc gate_units {group} {
+  set units {}
+  foreach entry $group {
+    lassign $entry across along inst
+    set gate [clock_gate_of $inst]
+    set key [expr {$gate eq "" ? "flop [$inst getName]" : "gate $gate"}]
+    dict lappend units $key [list $along $across $inst]
+  }
+  set placed {}
+  dict for {key members} $units {
+    set total 0.0
+    foreach member $members {
+      set total [expr {$total + [lindex $member 0]}]
+    }
+    lappend placed [list [expr {$total / [llength $members]}] [lsort -real -index 0 $members]]
+  }
+  return [lsort -real -index 0 $placed]
+}
+
+proc unit_flops {unit} {
+  return [lmap member [lindex $unit 1] {lindex $member 2}]
+}
+
 # Chains that continue from the chains of hardened blocks: every chain runs
 # along the way from the blocks' chain ends to the scan_out pins. The flops
 # fall into groups across that way where gaps wider than 20 um part them, such
 # as the strips beside a row of blocks, and each group gets chains in
 # proportion to its flops, so that no chain crosses a gap more than once.
 # Within a group, the chains share out the group's clock-gate units along
-# the way.
-proc order_along {flops chains head tail band} {
+# the way. With balance set, the chains take equal shares instead.
+proc order_along {flops chains head tail band balance} {
   lassign $head head_x head_y
   set dx [expr {double([lindex $tail 0] - $head_x)}]
   set dy [expr {double([lindex $tail 1] - $head_y)}]
@@ -224,6 +249,10 @@ proc order_along {flops chains head tail band} {
     set groups [lreplace $groups $first [expr {$first + 1}] $merged]
   }
 
+  if {$balance} {
+    return [order_balanced $groups $chains]
+  }
+
   # Chains for each group, in proportion to its flops and at least one
   set shares {}
   set left [llength $chains]
@@ -245,32 +274,117 @@ proc order_along {flops chains head tail band} {
   set orders {}
   set chain_index 0
   foreach group $groups share $shares {
-    set units {}
-    foreach entry $group {
-      lassign $entry across along inst
-      set gate [clock_gate_of $inst]
-      set key [expr {$gate eq "" ? "flop [$inst getName]" : "gate $gate"}]
-      dict lappend units $key [list $along $across $inst]
-    }
-    set placed {}
-    dict for {key members} $units {
-      set total 0.0
-      foreach member $members {
-        set total [expr {$total + [lindex $member 0]}]
-      }
-      lappend placed [list [expr {$total / [llength $members]}] [lsort -real -index 0 $members]]
-    }
     set group_chains [lrange $chains $chain_index [expr {$chain_index + $share - 1}]]
     foreach chain $group_chains {
       dict set orders $chain {}
     }
     set turn 0
-    foreach unit [lsort -real -index 0 $placed] {
+    foreach unit [gate_units $group] {
       set chain [lindex $group_chains [expr {$turn % $share}]]
-      dict set orders $chain [concat [dict get $orders $chain] [lmap member [lindex $unit 1] {lindex $member 2}]]
+      dict set orders $chain [concat [dict get $orders $chain] [unit_flops $unit]]
       incr turn
     }
     incr chain_index $share
+  }
+  return $orders
+}
+
+# Balanced chains, where SCAN_BALANCE is 1: every chain takes an equal share
+# of the flops, and the chains fill the groups in order across the way. A
+# chain that goes on into the next group takes its turn with the others
+# from the head end of this one until it holds its part, then runs back to
+# the head end and crosses the gap there, so that it crosses once and still
+# ends at the scan_out pins. The chains that end in a group share out the
+# rest of it along its whole length. The clock-gate units are dealt before
+# the ungated registers, which then even out the counts.
+proc order_balanced {groups chains} {
+  set count 0
+  foreach group $groups {
+    incr count [llength $group]
+  }
+  set chain_count [llength $chains]
+
+  set orders {}
+  foreach chain $chains {
+    dict set orders $chain {}
+  }
+  set group_start 0
+  foreach group $groups {
+    set group_end [expr {$group_start + [llength $group]}]
+    set units [gate_units $group]
+
+    # Take each chain's part of this group from its share in order across
+    set run_chain ""
+    set dealt {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+      set first [expr {$index * $count / $chain_count}]
+      set last [expr {($index + 1) * $count / $chain_count}]
+      set part [expr {min($last, $group_end) - max($first, $group_start)}]
+      if {$part <= 0} {
+        continue
+      }
+      if {$last > $group_end} {
+        set run_chain [lindex $chains $index]
+        set run_size $part
+      } else {
+        dict set dealt [lindex $chains $index] $part
+      }
+    }
+
+    # Give the run its turn with the other chains from the head end until
+    # it is full, passing over units too large for what is left of it
+    if {$run_chain ne ""} {
+      set run {}
+      set taken 0
+      set passed 0
+      set rest {}
+      foreach unit $units {
+        set size [llength [lindex $unit 1]]
+        if {$taken + $size <= $run_size && $taken * [dict size $dealt] <= $passed} {
+          set run [concat $run [unit_flops $unit]]
+          incr taken $size
+        } else {
+          lappend rest $unit
+          incr passed $size
+        }
+      }
+      dict set orders $run_chain [concat [dict get $orders $run_chain] [lreverse $run]]
+      set units $rest
+    }
+
+    # Deal each unit to the least full chain that it fits, singles last
+    set filled {}
+    set chain_units {}
+    dict for {chain part} $dealt {
+      dict set filled $chain 0
+      dict set chain_units $chain {}
+    }
+    foreach singles {0 1} {
+      foreach unit $units {
+        set size [llength [lindex $unit 1]]
+        if {($size == 1) != $singles} {
+          continue
+        }
+        set best ""
+        dict for {chain part} $dealt {
+          set fits [expr {[dict get $filled $chain] + $size <= $part}]
+          set fill [expr {double([dict get $filled $chain]) / $part}]
+          if {$best eq "" || $fits > $best_fits || ($fits == $best_fits && $fill < $best_fill)} {
+            set best $chain
+            set best_fits $fits
+            set best_fill $fill
+          }
+        }
+        dict incr filled $best $size
+        dict lappend chain_units $best $unit
+      }
+    }
+    dict for {chain members} $chain_units {
+      foreach unit [lsort -real -index 0 $members] {
+        dict set orders $chain [concat [dict get $orders $chain] [unit_flops $unit]]
+      }
+    }
+    set group_start $group_end
   }
   return $orders
 }
@@ -280,6 +394,7 @@ proc order_along {flops chains head tail band} {
 # whose scan_out already ends a hardened block's chain takes the flops of
 # this level between that chain's end and scan_out.
 set chain_plan $::env(SCAN_CHAINS)
+set balance [expr {[info exists ::env(SCAN_BALANCE)] && $::env(SCAN_BALANCE) eq "1"}]
 set band [expr {round(2.7 * $dbu)}]
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set stitched 0
@@ -337,7 +452,7 @@ foreach {clock chains} $chain_plan {
     set count [llength $chains]
     set orders [order_along $flops $chains \
       [list [expr {$head_x / $count}] [expr {$head_y / $count}]] \
-      [list [expr {$tail_x / $count}] [expr {$tail_y / $count}]] $band]
+      [list [expr {$tail_x / $count}] [expr {$tail_y / $count}]] $band $balance]
   } else {
     error "the chains on $clock mix ones that start at a port with ones that continue a block's chain"
   }
