@@ -65,7 +65,8 @@ check-derate:
 # Hand-off views
 # Each level of each stepping goes to HANDOFF_DIR/STEPPING/LEVEL with a
 # manifest of checksums, sources and the commit, A0 from the flow's variant
-# base and B0 from eco/eco.mk's variant b0. make handoff first runs the view
+# base, B0 from eco/eco.mk's variant b0 and the 1.2 GHz grade (G1200) from
+# grade/grade.mk's variant g1200. make handoff first runs the view
 # stages on the routed levels as they stand, with the layout targets marked
 # done (make -o) so that no level is laid out again, then copies every level
 # and stepping. A missing file is named and fails the target.
@@ -75,7 +76,9 @@ HANDOFF_B0_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/b0
 HANDOFF_B0_SDC = $(if $(filter cle_slice,$(1)),$(or $(B0_SLICE_SDC),eco/cle_slice_b0.sdc),$(or $(B0_TOP_SDC),eco/ongole_cle_b0.sdc))
 HANDOFF_LAYOUT = final-slice final-top $(if $(ECO_MK),b0-slice b0-top)
 HANDOFF_VIEWS = abstract-slice sdc-slice abstract-top sdc-top \
-	$(if $(ECO_MK),b0-views-slice b0-sdc-slice b0-views-top b0-sdc-top)
+	$(if $(ECO_MK),b0-views-slice b0-sdc-slice b0-views-top b0-sdc-top) \
+	grade-abstract-slice grade-sdc-slice grade-eco-views-top grade-eco-sdc-top
+HANDOFF_LAYOUT += grade-final-slice grade-eco-top
 
 # NAME=SOURCE pairs of a level: $(call handoff_files,LEVEL,RESULTS)
 # ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
@@ -93,15 +96,19 @@ handoff_a0 = scripts/handoff.sh $(HANDOFF_DIR)/A0/$(1) A0 $(1) $(call FLOW_STAMP
 handoff_b0 = scripts/handoff.sh $(HANDOFF_DIR)/B0/$(1) B0 $(1) $(call FLOW_STAMPS,$(1)) \
 	$(call handoff_files,$(1),$(call HANDOFF_B0_RESULTS,$(1))) $(1).sdc=constraints/$(1).sdc \
 	$(1)_b0.sdc=$(call HANDOFF_B0_SDC,$(1)) $(1)_b0_changes.txt=$(call HANDOFF_B0_RESULTS,$(1))/b0_eco.txt
+# The 1.2 GHz grade, from grade/grade.mk's variant, with its own constraints
+handoff_grade = scripts/handoff.sh $(HANDOFF_DIR)/G1200/$(1) G1200 $(1) $(call FLOW_STAMPS,$(1)) \
+	$(call handoff_files,$(1),$(call GRADE_FINAL_RESULTS,$(1))) $(1)_1200.sdc=$(GRADE_DIR)/$(1)_1200.sdc
 
-.PHONY: handoff handoff-views handoff-a0 handoff-b0
+.PHONY: handoff handoff-views handoff-a0 handoff-b0 handoff-grade
 handoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory handoff-a0 || failed="$$failed A0"; \
 	$(MAKE) --no-print-directory handoff-b0 || failed="$$failed B0"; \
+	$(MAKE) --no-print-directory handoff-grade || failed="$$failed G1200"; \
 	if [ -n "$$failed" ]; then echo "handoff FAILED:$$failed"; exit 1; fi; \
-	echo "handoff: A0 and B0 of $(HANDOFF_LEVELS) in $(HANDOFF_DIR)"
+	echo "handoff: A0, B0 and the 1.2 GHz grade of $(HANDOFF_LEVELS) in $(HANDOFF_DIR)"
 
 # One make call a target, in order, so that the top's views follow the
 # slice's and a failed stage does not stop the others
@@ -123,6 +130,11 @@ handoff-b0:
 	@failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_b0,$(level)) || failed=$$((failed + 1));) \
 	test $$failed -eq 0 || { echo "handoff: B0 incomplete, $$failed of $(words $(HANDOFF_LEVELS)) levels not written"; exit 1; }
+
+handoff-grade:
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_grade,$(level)) || failed=$$((failed + 1));) \
+	test $$failed -eq 0 || { echo "handoff: G1200 incomplete, $$failed of $(words $(HANDOFF_LEVELS)) levels not written"; exit 1; }
 
 # Project checks
 # Each check reads one level's results from the flow's build folder, which
@@ -435,21 +447,27 @@ CI_LOGS = $(CI_BUILD)/logs
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SETTINGS = LEVEL=cle_slice CI_BUILD=$(CI_BUILD) FLOW_BUILD=$(abspath $(CI_BUILD))/flow \
 	CHECK_DIR=$(CI_BUILD)/checks EARLY_OUT=$(CI_BUILD)/signoff
-CI_STEPS = ci-bench check-reset prove-fill-pair synth-slice synth-top place-slice check-flow-logs check-floorplan \
+CI_STEPS = ci-bench ci-bench-1200 check-reset prove-fill-pair synth-slice synth-top place-slice check-flow-logs check-floorplan \
 	check-scan check-cases early-slice-placed early-top equiv-slice
 
-.PHONY: ci-bench
+.PHONY: ci-bench ci-bench-1200
 ci-bench:
 	signoff run signoff/ongole_cle.toml -j $(SIGNOFF_CORES) --out $(CI_BUILD)/signoff/bench --only $(CI_SIGNOFF_ONLY)
+
+# The 1.2 GHz grade's bench, the same RTL with the clock at 0.833 ns
+CI_GRADE_SIGNOFF_ONLY ?= lock,design,bench
+ci-bench-1200:
+	signoff run signoff/ongole_cle_1200.toml -j $(SIGNOFF_CORES) --out $(CI_BUILD)/signoff/bench_1200 --only $(CI_GRADE_SIGNOFF_ONLY)
 
 # Lanes
 # The lanes run side by side, and the steps of a lane one after another on
 # the lane's threads, which add up to at most CI_CORES. The mutants of
-# ci-bench take longest, so its lane gets most cores. check-scan and
-# check-cases share a lane because both write CHECK_DIR's cell models.
+# ci-bench take longest, so its lane gets most cores, and the grade's bench
+# follows them there. check-scan and check-cases share a lane because both
+# write CHECK_DIR's cell models.
 CI_CORES ?= 15
 CI_LANES = bench slice checks
-CI_LANE_bench = ci-bench
+CI_LANE_bench = ci-bench ci-bench-1200
 CI_LANE_slice = synth-slice place-slice equiv-slice
 CI_LANE_checks = check-reset prove-fill-pair synth-top early-top check-flow-logs check-floorplan check-scan \
 	check-cases early-slice-placed
@@ -547,16 +565,15 @@ ci-plan:
 	@$(MAKE) --no-print-directory ci CI_PLAN=1
 
 # Sign-off of the whole design, outside CI
-# Both levels are synthesized, the slice is laid out to GDS with its views,
-# and the top to GDS. Sign-off then runs whole on the slice and then on the
-# top, one run at a time, followed by the project's own checks. With
-# eco/eco.mk present, the ECO of the slice and the top, their sign-off runs
-# and B0's flat timing follow, and without it B0 is left out and said so.
+# Both levels of A0 and of the 1.2 GHz grade are synthesized and laid out to
+# GDS, the slices with their views. Two lanes then run side by side: A0's
+# sign-off runs, slice and then top, and the project's own checks, followed,
+# with eco/eco.mk present, by the ECO of both levels, B0's runs and checks
+# (without it B0 is left out and said so); and the grade's runs and checks.
 # The builds stop the target at their first failure, since nothing after them
 # has a layout to judge. The runs and checks all run, so that one failure
 # does not hide the others, and the target fails if any did. Every step is a
-# make target of its own, so that make -n signoff prints the plan and runs
-# nothing.
+# make target of its own.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
 # Scan shift on the routed levels of a stepping: $(call signoff_scan,RESULTS_FUNCTION,STEPPING)
@@ -574,31 +591,81 @@ SIGNOFF_B0_STEPS = $(if $(ECO_MK),b0-slice b0-top signoff-run-cle_slice_b0 signo
 	$(call signoff_scan,HANDOFF_B0_RESULTS,B0))
 SIGNOFF_STEPS = $(SIGNOFF_A0_STEPS) $(SIGNOFF_B0_STEPS)
 
-.PHONY: signoff signoff-build
+# The 1.2 GHz grade: its two runs, flat timing at 0.833 ns, scan shift and
+# the targets of its routed levels
+SIGNOFF_GRADE_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call GRADE_FINAL_RESULTS,cle_slice) \
+	FLAT_TOP_RESULTS=$(call GRADE_FINAL_RESULTS,ongole_cle) FLAT_SDC=$(GRADE_TOP_SDC) \
+	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_1200
+signoff_grade_targets = check-targets,LEVEL=$(1),TARGETS_DESIGN=$(call GRADE_FINAL_RESULTS,$(1))/6_final.odb,TARGETS_LOG=$(SIGNOFF_CHECK_DIR)/targets_1200/$(1).log
+SIGNOFF_GRADE_STEPS = signoff-run-cle_slice_1200 signoff-run-ongole_cle_1200 \
+	check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_GRADE_FLAT_SETTINGS))) \
+	$(call signoff_scan,GRADE_FINAL_RESULTS,1200) $(call signoff_grade_targets,cle_slice) $(call signoff_grade_targets,ongole_cle)
+
+# The steps run in two lanes side by side, A0 then B0 in one and the grade in
+# the other, each with its own sign-off threads, after all three are built.
+# Each lane runs every step, so that one failure does not hide the others,
+# and writes its tally to SIGNOFF_DIR/lanes; the target fails if any step did.
+SIGNOFF_STEPS_steppings = $(SIGNOFF_STEPS)
+SIGNOFF_STEPS_grade = $(SIGNOFF_GRADE_STEPS)
+SIGNOFF_CORES_steppings ?= 8
+SIGNOFF_CORES_grade ?= 6
+SIGNOFF_LANES = steppings grade
+
+.PHONY: signoff signoff-build signoff-lanes $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 signoff: signoff-build
 	@$(if $(ECO_MK),echo "signoff: B0 from $(ECO_MK)",echo "signoff: no eco/eco.mk, B0 left out")
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $${step//,/ }"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $${step//,/ } CHECK_DIR=$(SIGNOFF_CHECK_DIR); then \
-	    echo "signoff: $${step//,/ } passed in $$(( $$(date +%s) - start )) s"; \
-	    passed=$$((passed + 1)); \
-	  else \
-	    echo "signoff: $${step//,/ } FAILED after $$(( $$(date +%s) - start )) s"; \
-	    failed=$$((failed + 1)); failures="$$failures $${step%%,*}"; \
+	@rm -rf $(SIGNOFF_DIR)/lanes; mkdir -p $(SIGNOFF_DIR)/lanes; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(SIGNOFF_LANES)) signoff-lanes || true; \
+	passed=0; failed=0; failures=""; \
+	for lane in $(SIGNOFF_LANES); do \
+	  if [ ! -f $(SIGNOFF_DIR)/lanes/$$lane.result ]; then \
+	    echo "signoff: lane $$lane left no tally"; failed=$$((failed + 1)); failures="$$failures lane-$$lane"; continue; \
 	  fi; \
+	  read -r lane_passed lane_failed lane_failures < $(SIGNOFF_DIR)/lanes/$$lane.result; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); failures="$$failures $$lane_failures"; \
 	done; \
+	echo "signoff: the lanes took $$(( $$(date +%s) - start )) s"; \
 	echo "signoff: $$passed passed, $$failed failed:$$failures"; \
 	test $$failed -eq 0
 
-# Build both levels from their RTL to GDS, in order, one make target a line
+signoff-lanes: $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+	@:
+
+# One lane's steps, one after another. The step's own make gets none of the
+# lanes' job slots, so that it keeps to its lane's threads.
+signoff-lane-%:
+	@export MAKEFLAGS="$$(echo "$$MAKEFLAGS" | sed -E 's/ -j[0-9]* --jobserver-auth=[^ ]*//')"; \
+	passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS_$*); do \
+	  echo "signoff: $(*): $${step//,/ }"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $${step//,/ } CHECK_DIR=$(SIGNOFF_CHECK_DIR) SIGNOFF_CORES=$(SIGNOFF_CORES_$*) \
+	    > $(SIGNOFF_DIR)/lanes/$*.$$((passed + failed + 1)).log 2>&1; then \
+	    echo "signoff: $(*): $${step//,/ } passed in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "signoff: $(*): $${step//,/ } FAILED after $$(( $$(date +%s) - start )) s"; \
+	    tail -n 40 $(SIGNOFF_DIR)/lanes/$*.$$((passed + failed + 1)).log | sed 's/^/  | /'; \
+	    failed=$$((failed + 1)); failures="$$failures $${step%%,*}"; \
+	  fi; \
+	done; \
+	echo "$$passed $$failed$$failures" > $(SIGNOFF_DIR)/lanes/$*.result
+
+# Build A0 and the grade from their RTL to GDS, in order, one make target a
+# line; B0's ECO steps are in its lane
 signoff-build:
 	$(MAKE) --no-print-directory synth-slice
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory gds-slice
 	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory grade-synth-slice
+	$(MAKE) --no-print-directory grade-synth-top
+	$(MAKE) --no-print-directory grade-gds-slice
+	$(MAKE) --no-print-directory grade-abstract-slice
+	$(MAKE) --no-print-directory grade-gds-top
+	$(MAKE) --no-print-directory grade-eco-top
 
 # One whole sign-off run of a configuration, signoff/NAME.toml. Give
 # SIGNOFF_RUN_ARGS=--record to write the runs' figures to runs/signoff.csv.

@@ -16,7 +16,9 @@ same databases. B0 results come from the trial and ECO stages recorded in
 repeated the sign-off runs and the project's checks on the released design,
 with 12 testbench runs, and all passed. DR-23 to DR-26 concern the released
 repository, and their states come from that run. DR-27 concerns release
-1.0.1, and its state comes from the make signoff run of 98ab6a5.
+1.0.1, and its state comes from the make signoff run of 98ab6a5. G-1 to G-7
+concern the 1.2 GHz speed grade; their states come from the grade's trials
+and sign-off runs recorded in ``runs/g1200.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +308,88 @@ repository, and their states come from that run. DR-27 concerns release
        named test in a case run, and one (slice, 9) is shown unreachable.
        The slice's mutant check now catches 102 itself (100% of control
        mutants); the top's figures stay at 86.7% and 95.0%
+   * - G-1
+     - The 1.2 GHz grade has 24 cycles from a query to its first correlation
+       and the RTL takes 23. A pipeline stage added for timing would move the
+       issue hold and the output FIFO's room, and a second one would break the
+       bound.
+     - moderate
+     - No cycle added: the grade closes on the 1.1 GHz RTL, so the issue
+       hold, the FIFO depth and the latency stay as specified.
+     - ``signoff run --only lock,design,bench`` of
+       ``signoff/ongole_cle_1200.toml``, all 12 runs at 0.833 ns, the gaps
+       runs with the FIFO overflow assertion
+     - closed: 52 cycles a query, 23 cycles of latency; CI runs the same
+       bench (``ci-bench-1200``)
+   * - G-2
+     - The SoC balances its tree to the block's published insertion delay; a
+       grade that changes the tree without a note would skew it.
+     - serious
+     - The grade keeps A0's tree builder and settings; its insertion is
+       published beside A0's in the grade's integration figures.
+     - The clocks check of each grade sign-off run
+     - open until the grade's make signoff run: g1200-top-4 measured 859,
+       619 and 479 ps at SS, TT and FF (A0's run: 869, 624 and 482)
+   * - G-3
+     - One 60% budget at 0.833 ns gives every slice port 500 ps outside.
+       Flat timing of A0's top at 0.833 ns puts the query vector's trip to
+       ``u_slice_7`` at 550 ps and the fill data's at 231 ps, and a budget of
+       68% on the broadcast left ``bc_valid`` 36 ps short at the query
+       buffer's clock gates, which take the clock 97 ps early.
+     - serious
+     - Budgets by group in ``grade/cle_slice_1200.sdc``: ``qv_data`` 68%,
+       ``bc``, ``rst_n`` and the fill control 60%, ``fill_data`` 36%,
+       ``ps`` 54%, ``fill_busy`` 60%; minimum input delays from the shortest
+       trip at FF (20 or 40 ps), in functional mode and scan shift alike.
+     - ``grade/port_trips.tcl`` on flat timing (``runs/g1200.rst``); the
+       slice's sign-off at SS and FF; flat timing of the top
+     - closed in layout: slice trial g1200-slice-3 meets every budget; the
+       first slice check in scan shift failed hold by 22 ps at the ports
+       while its minimums were zero there, and they now hold in both modes
+   * - G-4
+     - The top's hold buffers may take 8% of its cell area, about 1,180
+       buffers above A0's count. A repair against the pre-route tree once
+       took 18.6%.
+     - serious
+     - Hold is repaired only on the routed tree with extracted wires, with 4 ps
+       in hand instead of A0's 8 (the grade's 10 ps uncertainty already holds
+       4 ps more), and the closing ECO pads only the ends that miss 8 ps.
+     - ``make check-targets`` on every trial (``runs/g1200.rst``)
+     - closed at 7.62% (6,158 buffers) after the closing ECO; the routed
+       trial with A0's margins took 8.37% and was stopped
+   * - G-5
+     - At 0.833 ns the port registers must lie within 41.6 ps of the mean
+       clock arrival; A0's top had them within 38.8 ps of a 45 ps limit.
+     - moderate
+     - The grade keeps A0's tree settings and checks the window on every
+       tree trial.
+     - The clocks check of sign-off
+     - closed in trial g1200-top-4: 39.1, 34.7 and 31.3 ps at SS, TT and FF
+   * - G-6
+     - Flat timing of the top counted the port budgets from the mean of all
+       42,088 registers, the slices' too, while the specification counts
+       them from the top's registers, as sign-off does: 26.8 ps apart at SS
+       in the grade. On the grade's first ECO flat timing failed paths that
+       sign-off passed and passed 190 that it failed.
+     - moderate
+     - ``scripts/flat_timing.tcl`` sets every port delay again against the
+       top's register nearest the top's mean.
+     - ``make check-flat-timing`` on A0, B0 and the grade;
+       ``make case-flat-timing``
+     - closed on the grade's top (g1200-eco-3); A0 and B0 are checked again
+       in the next make signoff run
+   * - G-7
+     - The top's port paths pay the derate on both clock paths, about 60 ps
+       at FF, since an input delay has no common-path credit. The routed
+       repair, in one session of both corners and with its quick
+       extraction, saw them met while sign-off found hold 11 ps short and,
+       once padded, setup 16 ps short at SS.
+     - moderate
+     - The grade's closing ECO pads hold to 8 ps and repairs setup to 30 ps
+       in its own view (``grade/grade.mk``, ``grade-eco-top``).
+     - Sign-off slack of every ECO trial (``runs/g1200.rst``)
+     - closed in g1200-eco-3: setup +6.2 ps and hold +8.0 ps in every mode
+       and corner
 
 Limits of the tests
 -------------------

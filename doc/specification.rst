@@ -482,8 +482,8 @@ reset edge. The synchronized copy follows within three ``hclk`` cycles (7.5 ns),
 so any acknowledge of an abandoned access has come and gone in about 11 ns,
 well inside the 20 ns of the wait.
 
-The crossing works with ``clk`` anywhere from 100 MHz to 1.1 GHz (10 ns to
-0.909 ns) and ``hclk`` at 400 MHz, so the SoC can throttle the core clock
+The crossing works with ``clk`` anywhere from 100 MHz to 1.2 GHz (10 ns to
+0.833 ns, the speed grade's clock) and ``hclk`` at 400 MHz, so the SoC can throttle the core clock
 without touching the bus. Below about 300 MHz an abandoned acknowledge can
 outlast the 8-cycle wait, and only the wait for the synchronized acknowledge to
 be low then holds the next request back. The handshake itself sets no lower
@@ -844,3 +844,34 @@ constraints on the first routed A0 databases counts the violations at each level
 against these budgets. B0's cells raise the slice's utilization by about a
 quarter of a point (780 small buffers of about 0.1 um\ :sup:`2` on 33,200
 um\ :sup:`2`), and the change is reported with B0.
+
+1.2 GHz speed grade
+-------------------
+
+The grade serves the SoC's upper bin, whose core clock runs at 1.2 GHz
+(0.833 ns). It is a third build of both levels beside A0 and B0, from the same
+RTL, in A0's outlines with A0's pins and supply connections, so that it takes
+A0's place in the chip. It closes on B0's figures: 10 ps of hold uncertainty
+and 120 ps of transition on data and clock paths; setup uncertainty stays at
+27 ps. The fabric clock, scan shift, the top's port budgets in nanoseconds and
+the cycle counts are A0's, and each level has its own sign-off configuration
+(``signoff/cle_slice_1200.toml``, ``signoff/ongole_cle_1200.toml``) and
+constraints (``grade/``).
+
+* The port registers lie within 41.6 ps (5% of 0.833 ns) of the mean clock
+  arrival at every corner.
+* A macro read costs the same 2.73 pJ as at 1.1 GHz, 3.27 mW at 1.2 GHz, for
+  the IR-drop limits of 1.0% in a slice and 2.0% at the top.
+* The slice's port budgets are set by group from flat timing of each group's
+  trip in its worst placement: of the period, ``qv_data`` takes 68% outside,
+  ``bc``, ``rst_n``, ``fill_start`` and ``fill_valid`` 60%, ``fill_data``
+  36%, ``ps`` 54% and ``fill_busy`` 60%. The minimum input delays are the
+  shortest trips at FF, rounded down: 20 ps for ``qv_data`` and 40 ps for the
+  other inputs, in functional mode and scan shift alike.
+* The top's repairs may use SLVT cells, at most 25% of a level's cells; the
+  slice needs none.
+* The top's four ``clk`` scan chains take equal shares of its registers.
+* The RTL is A0's: the grade adds no pipeline cycle, so the latency stays at
+  23 cycles against 24 and the issue hold is unchanged.
+
+The grade's physical work, trial by trial, is in ``runs/g1200.rst``.

@@ -80,9 +80,9 @@ set core [at_mean_arrival clk]
 #   capturing register's setup
 proc slice_budget {ports fraction minimum direction} {
     global core clk_period sdc_mode
+    # The minimum is the driving register's own, in scan shift too
     if {$sdc_mode eq "shift"} {
         set fraction 0.30
-        set minimum 0
     }
     set ports [get_ports $ports]
     if {$direction eq "in"} {

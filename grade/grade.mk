@@ -9,6 +9,9 @@
 GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 GRADE = g1200
 GRADE_RESULTS = $(call FLOW_RESULTS,$(1),$(GRADE))
+# The grade's final databases: the slice as routed, the top after its
+# closing ECO (variant g1200e, below)
+GRADE_FINAL_RESULTS = $(call FLOW_RESULTS,$(1),$(if $(filter ongole_cle,$(1)),$(GRADE_ECO),$(GRADE)))
 
 GRADE_SLICE_NETLIST ?= $(FLOW_ROOT)/build/synth/cle_slice_1200/synth.v
 GRADE_SLICE_SDC ?= $(GRADE_DIR)/cle_slice_1200.sdc
@@ -64,8 +67,19 @@ grade-sdc-slice: grade-final-slice
 GRADE_TOP = $(call GRADE_RESULTS,ongole_cle)
 GRADE_TOP_STAMPS = $(TOP_STAMPS)/$(GRADE)
 GRADE_SLICE_VIEW_FILES = $(addprefix $(GRADE_SLICE)/,cle_slice.lef cle_slice_slow.lib cle_slice_typical.lib cle_slice_fast.lib)
+# The top's repairs may use SLVT cells, which A0 leaves out: at global route
+# they took the worst path from -81 to -2 ps with 23% of the cells
+# (runs/g1200.rst)
+GRADE_TOP_VT ?= RVT LVT SLVT
+# The routed repair keeps 4 ps of hold in hand, not A0's 8: the grade's
+# constraints already hold to 10 ps, so the sum of 14 ps is A0's. Setup keeps
+# 20 ps, since flat timing of the top counts the port budgets from another
+# mean clock arrival than the top alone.
+GRADE_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=4
+# The top's four clk chains share its registers equally
+GRADE_TOP_SCAN ?= SCAN_BALANCE=1
 GRADE_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) \
-	$(TOP_LAYOUT_SETTINGS) $(GRADE_LAYOUT_SETTINGS)
+	"ASAP7_USE_VT=$(GRADE_TOP_VT)" $(GRADE_ROUTE_MARGINS) $(GRADE_TOP_SCAN) $(TOP_LAYOUT_SETTINGS) $(GRADE_LAYOUT_SETTINGS)
 GRADE_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final $(GRADE_TOP_SETTINGS)
 
 .PHONY: grade-import-top grade-floorplan-top grade-place-top grade-cts-top grade-grt-top grade-route-top \
@@ -103,9 +117,54 @@ grade-sdc-top: grade-final-top
 	$(call flow_stage,ongole_cle,sdc_func,$(GRADE_TOP_STAMPS)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,func) $(GRADE_TOP_SETTINGS),ongole_cle_func.sdc,$(GRADE))
 	$(call flow_stage,ongole_cle,sdc_shift,$(GRADE_TOP_STAMPS)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,shift) $(GRADE_TOP_SETTINGS),ongole_cle_shift.sdc,$(GRADE))
 
+# Closing ECO of the routed top
+# eco/b0_eco.tcl on the grade's routed top, into the variant g1200e: it adds
+# and resizes cells in free sites only, reroutes the nets it touched and
+# leaves the tree as it is. The routed repair's quick extraction and its one
+# session of both corners saw ends as met that sign-off's own extraction,
+# corner by corner, finds short: hold by up to 11 ps at the ports, and, once
+# those are padded, setup by up to 16 ps on the same port paths at SS
+# (runs/g1200.rst, g1200-eco-1 to -3). So the ECO pads hold to 8 ps and
+# repairs setup to 30 ps in its own view.
+GRADE_ECO = g1200e
+GRADE_ECO_HOLD_MARGIN ?= 8
+GRADE_ECO_SETUP_MARGIN ?= 30
+GRADE_ECO_BUDGET_PCT ?= 3
+GRADE_ECO_TOP = $(call FLOW_RESULTS,ongole_cle,$(GRADE_ECO))
+GRADE_ECO_TOP_INPUTS = $(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.spef $(GRADE_TOP_SDC) $(TOP_CONFIG) \
+	$(B0_SCRIPTS) $(GRADE_SLICE_VIEW_FILES) $(ECO_DIR)/b0_eco.tcl
+GRADE_ECO_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) \
+	"ASAP7_USE_VT=$(GRADE_TOP_VT)" B0_A0_RESULTS=$(GRADE_TOP) B0_SDC=$(GRADE_TOP_SDC) \
+	B0_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) B0_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) B0_BUDGET_PCT=$(GRADE_ECO_BUDGET_PCT) \
+	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
+GRADE_ECO_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final \
+	SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)"
+
+.PHONY: grade-eco-top grade-eco-views-top grade-eco-sdc-top
+grade-eco-top: B0_VARIANT = $(GRADE_ECO)
+grade-eco-top: grade-gds-top
+	$(call b0_stage,ongole_cle,$(GRADE)_eco,$(GRADE_ECO_TOP_INPUTS),do-b0-tcl B0_SCRIPT=$(ECO_DIR)/b0_eco.tcl B0_LOG=eco B0_REPORT=$(GRADE_ECO_TOP)/eco.txt $(GRADE_ECO_TOP_SETTINGS),6_1_fill.odb,$(GRADE_ECO_TOP)/eco.txt,$(B0_ECO_SECTIONS))
+	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_eco $(TOP_CONFIG) $(GRADE_SLICE)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
+	@grep -v '_names:' $(GRADE_ECO_TOP)/eco.txt
+
+grade-eco-views-top: B0_VARIANT = $(GRADE_ECO)
+grade-eco-views-top: grade-eco-top
+	$(call b0_stage,ongole_cle,$(GRADE)_views_slow,$(TOP_STAMPS)/b0_$(GRADE)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=slow $(GRADE_ECO_TOP_VIEWS_SETTINGS),ongole_cle_slow.lib)
+	$(call b0_stage,ongole_cle,$(GRADE)_views_typical,$(TOP_STAMPS)/b0_$(GRADE)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=typical $(GRADE_ECO_TOP_VIEWS_SETTINGS),ongole_cle_typical.lib)
+	$(call b0_stage,ongole_cle,$(GRADE)_views_fast,$(TOP_STAMPS)/b0_$(GRADE)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=fast $(GRADE_ECO_TOP_VIEWS_SETTINGS),ongole_cle_fast.lib)
+
+grade-eco-sdc-top: B0_VARIANT = $(GRADE_ECO)
+grade-eco-sdc-top: grade-eco-top
+	$(call b0_stage,ongole_cle,$(GRADE)_sdc_func,$(TOP_STAMPS)/b0_$(GRADE)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,func) SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)",ongole_cle_func.sdc)
+	$(call b0_stage,ongole_cle,$(GRADE)_sdc_shift,$(TOP_STAMPS)/b0_$(GRADE)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,shift) SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)",ongole_cle_shift.sdc)
+
 # Timing of a placed or routed stage of the grade, for reading between runs:
 # make grade-report-stage LEVEL=ongole_cle STAGE=3_place
+# With GRADE_VIOLATORS=FILE every violating endpoint goes to FILE as well,
+# and with GRADE_TCL='COMMANDS' those commands run after the report
 .PHONY: grade-report-stage
 grade-report-stage:
-	$(call flow_make,$(LEVEL),do-report-stage REPORT_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl \
+	$(if $(GRADE_VIOLATORS),GRADE_VIOLATORS=$(abspath $(GRADE_VIOLATORS))) \
+	$(call flow_make,$(LEVEL),do-report-stage \
+	REPORT_SCRIPT=$(if $(GRADE_VIOLATORS)$(GRADE_TCL),$(GRADE_DIR)/stage_violators.tcl,$(FLOW_DIR)/scripts/report_stage.tcl) \
 	REPORT_SOURCE=$(STAGE) $(if $(filter ongole_cle,$(LEVEL)),$(GRADE_TOP_SETTINGS),$(GRADE_SLICE_SETTINGS)),$(GRADE))

@@ -211,3 +211,215 @@ register's data pin, without that register's setup time. The query vector
 and broadcast, not the fill control, have the longest trips: they leave the
 centre on the north side and reach u_slice_7's far corner.
 
+Slice trials
+------------
+
+Each trial is the slice's netlist from synthesis against
+``grade/cle_slice_1200.sdc`` (22,398 cells against A0's 21,357, with no
+SLVT cell), laid out by ``make grade-gds-slice`` in A0's outline with A0's
+floorplan, pins and settings, 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Stage
+     - Setup WNS
+     - Hold
+     - Result
+   * - g1200-slice-1
+     - one 60% budget (500 ps) on every slice port
+     - global route
+     - +5.9
+     - not timed
+     - 22 gcell edges over, all with free tracks; 49% utilization
+   * - g1200-slice-2
+     - budgets by group, ``qv_data*`` and ``bc_*`` at 68%
+     - routed
+     - -36.3 (4 ends)
+     - met
+     - ``bc_valid`` into the query buffer's clock gates: the gates take
+       the clock 97 ps before the mean and need 64 ps of setup
+   * - g1200-slice-3
+     - ``bc_*`` back to 60%, ``qv_data*`` alone at 68%
+     - routed
+     - met
+     - met
+     - no DRC, no slew or capacitance fault; 34,357 cells of 4,698 um2,
+       48.9% of the core, no SLVT, 2,024 hold buffers (3.52% of the cell
+       area)
+
+The slice closes without SLVT. Its utilization rises from A0's 47.8% to
+48.9%, above the outline's basis of 48%: synthesis at 0.833 ns adds 1,041
+cells, and the repairs at the shorter period add buffers and sizes
+(4,698 um2 of cells against A0's 4,315 um2).
+
+Top trials
+----------
+
+The top's netlist comes from synthesis against ``grade/ongole_cle_1200.sdc``
+(22,230 cells, aimed at 88% of the period as for A0); each trial reads the
+grade's slice views of g1200-slice-3 unless it says otherwise. The top's
+hold is repaired only on the routed tree with extracted wires, as in A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Stage
+     - Setup WNS / TNS
+     - Hold buffers
+     - Result
+   * - g1200-top-1
+     - A0's settings, views of g1200-slice-1
+     - global route
+     - -194.9 / -7.59 ns, 217 ends
+     - not repaired
+     - worst: ``u_broadcast.g_half[0].origin`` to ``g_slice[0].origin``,
+       740 ps of buffered wire with the launch 158 ps later than the
+       capture, behind ``g_half[0]``'s clock gate
+   * - g1200-top-2
+     - views of g1200-slice-3
+     - global route
+     - -80.7 / -2.99 ns, 168 ends
+     - not repaired
+     - the port paths and ``u_interp`` stay short
+   * - g1200-top-slvt
+     - SLVT allowed to the repairs
+     - global route
+     - -2.2 / -3.4 ps, 2 ends
+     - not repaired
+     - 23.4% SLVT cells at global route
+   * - g1200-top-3
+     - SLVT allowed, as g1200-top-slvt, to GDS
+     - routed
+     - flow: met; flat SS: -3.5, one end (``corr_ready`` to
+       ``u_out_fifo.count[3]``)
+     - 6,820, 8.37% of the cell area (limit 8%)
+     - flat FF hold +9.0; 19.3% SLVT; no DRC. Stopped: over the hold
+       buffer limit and the 7.5% stop
+
+g1200-top-3's routed tree missed hold by 132 ps on 1,731 ends before the
+repair, against A0's 93 ps, and the repair inserted 6,516 buffers in its
+first pass (A0: 5,263). Timed at global route, the hold misses fall into
+the top's input ports far more than into the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Ends
+     - Worst hold (ps)
+   * - ``corr_ready``
+     - ``u_out_fifo.beat_sent``
+     - 512
+     - -106.2
+   * - ``qry_data``
+     - ``u_intake.header``
+     - 371
+     - -132.3
+   * - ``u_broadcast.bc_valid``
+     - ``u_reduce.g_slice.returned``
+     - 118
+     - -49.9
+   * - ``feat_data``
+     - ``u_tile_ctrl.g_capture.captured``
+     - 64
+     - -112.1
+   * - ``u_broadcast.half_valid``
+     - ``u_broadcast.bc_valid``
+     - 54
+     - -31.9
+
+The ports' minimum input delay is zero from the mean clock arrival, as the
+specification's budgets give it, so every port register whose clock comes
+late needs buffers. The grade's hold uncertainty of 10 ps, 4 ps above A0's,
+adds to each of these ends, and the routed repair kept A0's 8 ps margin on
+top of it.
+
+g1200-top-4: route margins and balanced scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT allowed as in g1200-top-3, the routed repair's hold margin cut from
+A0's 8 ps to 4 ps (the grade's 10 ps uncertainty plus 4 ps is A0's 6 plus 8)
+and its setup margin raised to 20 ps, and the top's clk chains balanced
+(``SCAN_BALANCE=1``: 1,706 or 1,707 top registers a chain, the longest chain
+10,507 shift cycles against 11,037).
+
+- Flow: setup and hold met in both corners, no DRC; the routed tree missed
+  hold by 93.0 ps before the repair, which inserted 5,503 buffers.
+- ``make check-targets``: 15.9% SLVT, 5,529 hold buffers, 6.86% of the
+  cell area.
+- Sign-off ``--only slack,clocks,electrical,corners``: setup met; hold
+  missed by 10.9 ps at FF (7 ends), 8.0 ps at TT and 2.9 ps at SS, all on
+  ``qry_valid`` into ``u_intake.qry_ready``. Clocks pass: the port
+  registers lie within 39.1, 34.7 and 31.3 ps of the mean at SS, TT and FF
+  (limit 41.65 ps), and the mean insertion is 859, 619 and 479 ps.
+
+The hold miss is the ports' derate spread: an input delay counts from the
+reference register's early arrival, with no common-path credit, and the
+capturing register's late arrival lies 60 ps above its early one at FF, so
+each port path at the top pays about a tenth of the 460 ps insertion. The
+routed repair's own view, one session of both corners with its quick
+extraction, saw the path met by its 4 ps.
+
+The closing ECO
+~~~~~~~~~~~~~~~
+
+``make grade-eco-top`` runs the ECO script of B0 on g1200-top-4's routed
+database: cells added and resized in free sites only, the touched nets
+rerouted, the tree and every other cell left in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Margins, hold / setup (ps)
+     - Cells changed
+     - Hold buffers
+     - Sign-off slack at SS / FF (ps)
+     - Flat timing at SS
+   * - g1200-eco-1
+     - 8 / 3
+     - 786 added, 27 resized (1.91%)
+     - 6,314, 7.83%
+     - setup -16.1 (190 ends, ``feat_data`` into the capture registers);
+       hold +8.0
+     - setup -17.1 (191 ends), hold +22.5
+   * - g1200-eco-2
+     - 8 / 20
+     - 660 added, 48 resized (1.66%)
+     - 6,188, 7.70%
+     - setup -2.8 (28 ends); hold +8.0
+     - setup -1.0 (3 ends), hold +22.5
+   * - g1200-eco-3
+     - 8 / 30
+     - 630 added, 97 resized (1.71%)
+     - 6,158, 7.62%
+     - setup +6.2, hold +8.0, every mode and corner
+     - setup +10.1, hold +22.5; FF: setup +175.4, hold +8.5
+
+g1200-eco-3 is the grade's top. Its hold buffers take 7.62% of the cell
+area, under the specification's 8% but over the 7.5% at which a trial of
+the tree is stopped; the padding of the port paths, 629 buffers, is the
+cost of the derate spread above. SLVT stays at 15.7%.
+
+Flat timing's reference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing`` read the top's constraints with all eight slices
+flat, so the SDC's reference register was the one nearest the mean of all
+42,088 registers, the slices' too: 798.2 ps at SS against the top's own
+825.0 ps, 26.8 ps earlier (2.2 ps at FF; the flow's extraction). The
+specification counts the budgets from the mean at the top's registers, which
+is the figure that sign-off reports. On g1200-eco-1 the two references
+disagreed both ways: flat timing failed two outputs' setup by 6.7 ps and
+two inputs' hold by 11.2 ps at SS, which sign-off passed, and passed the 190
+input setups that sign-off failed. Flat timing now sets every port delay
+again against the top's register nearest the top's mean
+(``FLAT_PORT_REFERENCE=top``, the default), and found 191 failing setup
+ends on g1200-eco-1 against sign-off's 190.
+

@@ -365,9 +365,87 @@ foreach clock [all_clocks] {
   puts [format "flat: clock %s, period %.1f ps" [get_name $clock] [get_property $clock period]]
 }
 
+# Count the port budgets from the top's own registers
+# The specification's budgets count from the mean clock arrival at the top's
+# registers, as sign-off times the top with the slices as their models. Read
+# flat, the SDC's reference would be the register nearest the mean of all
+# registers, the slices' too, which lay 27 ps earlier than the top's at SS in
+# the 1.2 GHz grade (31 ps in A0). The delays of every port are set again
+# against the top's register nearest the top's mean, unless FLAT_PORT_REFERENCE
+# is all.
+proc top_reference {clock} {
+  set clock [get_name [lindex [get_clocks $clock] 0]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string first / [get_full_name $pin]] != [string last / [get_full_name $pin]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.eE+\]+):(\[-0-9.eE+\]+)" $text -> early late]} {
+      lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    stop sdc "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]]
+  return [list $mean [lindex $ranked 0 1] [llength $arrivals]]
+}
+set port_reference [env_or FLAT_PORT_REFERENCE top]
+if {$port_reference ni {top all}} {
+  stop settings "FLAT_PORT_REFERENCE must be top or all, not $port_reference"
+}
+if {$port_reference eq "top"} {
+  close [file tempfile written flat_ports.sdc]
+  write_sdc $written
+  set file [open $written]
+  set lines [split [read $file] "\n"]
+  close $file
+  file delete $written
+  foreach name {core fabric} {
+    if {![info exists ::$name] || ![dict exists [set ::$name] -reference_pin]} {
+      continue
+    }
+    set clock [dict get [set ::$name] -clock]
+    lassign [top_reference $clock] mean pin count
+    set old [get_full_name [dict get [set ::$name] -reference_pin]]
+    set moving {}
+    set ports {input {} output {}}
+    foreach line $lines {
+      if {[regexp {^set_(input|output)_delay } $line -> direction]
+          && [string first "-clock \[get_clocks \{$clock\}\]" $line] >= 0
+          && [string first "-reference_pin" $line] >= 0} {
+        if {![regexp {\[get_ports \{([^\}]*)\}\]$} $line -> names]} {
+          stop sdc "a written port delay names no ports: $line"
+        }
+        dict lappend ports $direction {*}$names
+        regsub -- {-reference_pin \[get_pins \{[^\}]*\}\]} $line "-reference_pin \[get_pins \{[get_full_name $pin]\}\]" line
+        lappend moving $line
+      }
+    }
+    # The old delays go first, or the new ones would stand beside them
+    foreach direction {input output} {
+      set names [lsort -unique [dict get $ports $direction]]
+      if {[llength $names]} {
+        unset_${direction}_delay -clock $clock [get_ports $names]
+      }
+    }
+    foreach line $moving {
+      eval $line
+    }
+    set moved [llength $moving]
+    if {$moved == 0} {
+      stop sdc "no port delay of $clock counts from $old in the written constraints"
+    }
+    dict set ::$name -reference_pin $pin
+    note [format "%d port delays of %s moved from %s to %s, the register nearest the mean of the top's %d, %.1f ps" \
+      $moved $clock $old [get_full_name $pin] $count $mean]
+  }
+}
+
 # Name the budgets' reference registers
-# The SDC's port budgets count from the register nearest the mean clock
-# arrival, which flat timing takes from the slices' registers as well.
 foreach name {core fabric} {
   if {[info exists ::$name] && [dict exists [set ::$name] -reference_pin]} {
     puts "flat: port budgets of [dict get [set ::$name] -clock] count from\

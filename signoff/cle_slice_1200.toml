@@ -52,6 +52,23 @@ name = ["fill_busy"]
 modes = ["func"]
 output_ns = [0.0, 0.4998]
 
+# The same minimums in scan shift, where the top's registers drive the slice
+# ports on the same tree; the maximum is 30% of the shift period
+[[timing.port]]
+name = ["qv_data*"]
+modes = ["shift"]
+input_ns = [0.020, 3.0]
+
+[[timing.port]]
+name = ["bc_*", "rst_n", "fill_start", "fill_valid", "fill_data*"]
+modes = ["shift"]
+input_ns = [0.040, 3.0]
+
+[[timing.port]]
+name = ["ps_*", "fill_busy"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
 # Scan ports in both modes, and every port in scan shift
 [[timing.port]]
 name = "*"
