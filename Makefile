@@ -579,39 +579,40 @@ SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
 # Scan shift on the routed levels of a stepping: $(call signoff_scan,RESULTS_FUNCTION,STEPPING)
 signoff_scan = check-scan,LEVEL=cle_slice,SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/cle_slice \
 	check-scan,LEVEL=ongole_cle,SCAN_DESIGN=$(call $(1),ongole_cle)/6_final.odb,SLICE_SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/ongole_cle
-SIGNOFF_A0_STEPS = signoff-run-cle_slice signoff-run-ongole_cle \
-	$(call signoff_scan,FLOW_RESULTS,A0) check-reset case-reset prove-fill-pair case-fill-pair case-mutants,-j3,SIGNOFF_CORES=4 \
-	check-flat-timing \
+SIGNOFF_A0_CHECKS = $(call signoff_scan,FLOW_RESULTS,A0) check-flat-timing
+SIGNOFF_A0_CASES = check-reset case-reset prove-fill-pair case-fill-pair case-mutants,-j3,SIGNOFF_CORES=4 \
 	check-targets,LEVEL=cle_slice check-targets,LEVEL=ongole_cle
 SIGNOFF_B0_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call HANDOFF_B0_RESULTS,cle_slice) \
 	FLAT_TOP_RESULTS=$(call HANDOFF_B0_RESULTS,ongole_cle) FLAT_SDC=$(call HANDOFF_B0_SDC,ongole_cle) \
 	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_b0
 SIGNOFF_B0_FLAT = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_B0_FLAT_SETTINGS)))
-SIGNOFF_B0_STEPS = $(if $(ECO_MK),b0-slice b0-top signoff-run-cle_slice_b0 signoff-run-ongole_cle_b0 $(SIGNOFF_B0_FLAT) \
-	$(call signoff_scan,HANDOFF_B0_RESULTS,B0))
-SIGNOFF_STEPS = $(SIGNOFF_A0_STEPS) $(SIGNOFF_B0_STEPS)
+SIGNOFF_B0_CHECKS = $(if $(ECO_MK),$(SIGNOFF_B0_FLAT) $(call signoff_scan,HANDOFF_B0_RESULTS,B0))
 
-# The 1.2 GHz grade: its two runs, flat timing at 0.833 ns, scan shift and
-# the targets of its routed levels
+# The 1.2 GHz grade: flat timing at 0.833 ns, scan shift and the targets of
+# its routed levels
 SIGNOFF_GRADE_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call GRADE_FINAL_RESULTS,cle_slice) \
 	FLAT_TOP_RESULTS=$(call GRADE_FINAL_RESULTS,ongole_cle) FLAT_SDC=$(GRADE_TOP_SDC) \
 	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_1200
 signoff_grade_targets = check-targets,LEVEL=$(1),TARGETS_DESIGN=$(call GRADE_FINAL_RESULTS,$(1))/6_final.odb,TARGETS_LOG=$(SIGNOFF_CHECK_DIR)/targets_1200/$(1).log
-SIGNOFF_GRADE_STEPS = signoff-run-cle_slice_1200 signoff-run-ongole_cle_1200 \
-	check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_GRADE_FLAT_SETTINGS))) \
+SIGNOFF_GRADE_CHECKS = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_GRADE_FLAT_SETTINGS))) \
 	$(call signoff_scan,GRADE_FINAL_RESULTS,1200) $(call signoff_grade_targets,cle_slice) $(call signoff_grade_targets,ongole_cle)
 
-# The steps run in two lanes side by side, A0 then B0 in one and the grade in
-# the other, each with its own sign-off threads, after all three are built.
-# Each lane runs every step, so that one failure does not hide the others,
-# and writes its tally to SIGNOFF_DIR/lanes; the target fails if any step did.
-SIGNOFF_STEPS_steppings = $(SIGNOFF_STEPS)
-SIGNOFF_STEPS_grade = $(SIGNOFF_GRADE_STEPS)
-SIGNOFF_CORES_steppings ?= 8
-SIGNOFF_CORES_grade ?= 6
-SIGNOFF_LANES = steppings grade
+# The steps run in two lanes side by side, each with its own sign-off
+# threads, once all three builds stand. The tops of A0 and B0 take most time
+# (1.0.1's runs took 1.5 and 1.9 hours), so they share a lane with their flat
+# timing and scan checks, and the other lane takes the three slices, the
+# grade's top and the rest of the checks. Each lane runs every step, so that
+# one failure does not hide the others, and writes its tally to
+# SIGNOFF_DIR/lanes; the target fails if any step did.
+SIGNOFF_STEPS_tops = signoff-run-ongole_cle $(if $(ECO_MK),signoff-run-ongole_cle_b0) \
+	$(SIGNOFF_A0_CHECKS) $(SIGNOFF_B0_CHECKS)
+SIGNOFF_STEPS_others = signoff-run-cle_slice $(if $(ECO_MK),signoff-run-cle_slice_b0) signoff-run-cle_slice_1200 \
+	signoff-run-ongole_cle_1200 $(SIGNOFF_A0_CASES) $(SIGNOFF_GRADE_CHECKS)
+SIGNOFF_CORES_tops ?= 7
+SIGNOFF_CORES_others ?= 8
+SIGNOFF_LANES = tops others
 
-.PHONY: signoff signoff-build signoff-lanes $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+.PHONY: signoff signoff-build signoff-lanes
 signoff: signoff-build
 	@$(if $(ECO_MK),echo "signoff: B0 from $(ECO_MK)",echo "signoff: no eco/eco.mk, B0 left out")
 	@rm -rf $(SIGNOFF_DIR)/lanes; mkdir -p $(SIGNOFF_DIR)/lanes; \
@@ -652,8 +653,8 @@ signoff-lane-%:
 	done; \
 	echo "$$passed $$failed$$failures" > $(SIGNOFF_DIR)/lanes/$*.result
 
-# Build A0 and the grade from their RTL to GDS, in order, one make target a
-# line; B0's ECO steps are in its lane
+# Build A0, B0 and the grade from their RTL to GDS, in order, one make
+# target a line, and the cell models that both lanes' scan checks read
 signoff-build:
 	$(MAKE) --no-print-directory synth-slice
 	$(MAKE) --no-print-directory synth-top
@@ -666,6 +667,9 @@ signoff-build:
 	$(MAKE) --no-print-directory grade-abstract-slice
 	$(MAKE) --no-print-directory grade-gds-top
 	$(MAKE) --no-print-directory grade-eco-top
+	$(if $(ECO_MK),$(MAKE) --no-print-directory b0-slice)
+	$(if $(ECO_MK),$(MAKE) --no-print-directory b0-top)
+	$(MAKE) --no-print-directory CHECK_DIR=$(SIGNOFF_CHECK_DIR) $(SIGNOFF_CHECK_DIR)/models/asap7_cells.v
 
 # One whole sign-off run of a configuration, signoff/NAME.toml. Give
 # SIGNOFF_RUN_ARGS=--record to write the runs' figures to runs/signoff.csv.

@@ -168,3 +168,33 @@ grade-report-stage:
 	$(call flow_make,$(LEVEL),do-report-stage \
 	REPORT_SCRIPT=$(if $(GRADE_VIOLATORS)$(GRADE_TCL),$(GRADE_DIR)/stage_violators.tcl,$(FLOW_DIR)/scripts/report_stage.tcl) \
 	REPORT_SOURCE=$(STAGE) $(if $(filter ongole_cle,$(LEVEL)),$(GRADE_TOP_SETTINGS),$(GRADE_SLICE_SETTINGS)),$(GRADE))
+
+# Figures for chip-level layout of the grade, as make physical-figures writes
+# A0's, from the grade's sign-off runs and its final top
+GRADE_PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice_1200.1
+GRADE_PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle_1200.1
+.PHONY: grade-physical-figures
+grade-physical-figures:
+	$(MAKE) --no-print-directory physical-figures PHYSICAL_SLICE_RUN=$(GRADE_PHYSICAL_SLICE_RUN) \
+	  PHYSICAL_TOP_RUN=$(GRADE_PHYSICAL_TOP_RUN) PHYSICAL_TOP_DB=$(GRADE_ECO_TOP)/6_final.odb \
+	  PHYSICAL_SLICE_LEF=$(GRADE_SLICE)/cle_slice.lef PHYSICAL_SDC=$(GRADE_TOP_SDC) \
+	  PHYSICAL_DIR=$(CHECK_DIR)/physical_1200 PHYSICAL_TABLES=doc/physical_figures_1200.rst
+
+# Note of the grade against A0, from named sign-off runs of both
+GRADE_NOTE_RUNS ?= build/signoff-runs
+GRADE_NOTE_SLICE_A0_RUN ?= $(GRADE_NOTE_RUNS)/cle_slice.8
+GRADE_NOTE_TOP_A0_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle.5
+GRADE_NOTE_SLICE_RUN ?= $(GRADE_NOTE_RUNS)/cle_slice_1200.1
+GRADE_NOTE_TOP_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle_1200.1
+.PHONY: grade-note
+grade-note:
+	python3 $(GRADE_DIR)/g1200_note.py --target grade-note --out $(FLOW_ROOT)/doc/g1200_changes_list.rst \
+	  --level cle_slice $(call FLOW_RESULTS,cle_slice) $(GRADE_SLICE) $(GRADE_NOTE_SLICE_A0_RUN) $(GRADE_NOTE_SLICE_RUN) \
+	  --level ongole_cle $(call FLOW_RESULTS,ongole_cle) $(GRADE_ECO_TOP) $(GRADE_NOTE_TOP_A0_RUN) $(GRADE_NOTE_TOP_RUN)
+
+# Picture of the grade's final top
+.PHONY: grade-image-top
+grade-image-top:
+	IMAGE_DEF=$(GRADE_ECO_TOP)/6_final.def IMAGE_LEFS=$(GRADE_TOP)/3_place.lefs \
+	IMAGE_FILE=$(FLOW_BUILD)/ongole_cle_1200_final.png IMAGE_WIDTH=1600 IMAGE_NETS=1 QT_QPA_PLATFORM=offscreen \
+	$(FLOW_VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/scripts/save_image.tcl

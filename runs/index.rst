@@ -197,6 +197,114 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 5,840
+   * - g1200-diag
+     - A0's routed top at 0.833 ns, flat
+     - timed only
+     - -58.5
+     - -56.3 ns
+     - +6.9
+     - not routed again
+     - not run
+     - 5,840
+   * - g1200-slice-1
+     - grade slice, one 60% budget
+     - global route
+     - +5.9
+     - 0
+     - not timed
+     - 22 edges, free tracks
+     - not run
+     - not recorded
+   * - g1200-slice-2
+     - grade slice, budgets by group
+     - routed
+     - -36.3
+     - -0.08 ns
+     - met
+     - 0
+     - 0
+     - not recorded
+   * - g1200-slice-3
+     - grade slice, bc at 60%
+     - routed; sign-off slack and clocks
+     - +13.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,698
+   * - g1200-top-1
+     - grade top, A0's settings
+     - global route
+     - -194.9
+     - -7.59 ns
+     - not repaired
+     - 17 edges, free tracks
+     - not run
+     - not recorded
+   * - g1200-top-2
+     - grade top, views of g1200-slice-3
+     - global route
+     - -80.7
+     - -2.99 ns
+     - not repaired
+     - not recorded
+     - not run
+     - not recorded
+   * - g1200-top-slvt
+     - grade top, SLVT allowed
+     - global route
+     - -2.2
+     - -3.4 ps
+     - not repaired
+     - not recorded
+     - not run
+     - not recorded
+   * - g1200-top-3
+     - grade top, SLVT, to GDS
+     - routed; flat timing
+     - -3.5 (flat)
+     - -3.5 ps
+     - +9.0 (flat); 8.37% hold buffers
+     - 0
+     - 0
+     - 6,105
+   * - g1200-top-4
+     - grade top, route margins 20/4 ps, balanced scan
+     - routed; sign-off slack and clocks
+     - met
+     - 0
+     - -10.9 (sign-off)
+     - 0
+     - 0
+     - 5,987
+   * - g1200-eco-1
+     - grade top, closing ECO 8/3 ps
+     - ECO; sign-off slack
+     - -16.1
+     - -1.58 ns
+     - +8.0
+     - 0
+     - 0
+     - 6,050
+   * - g1200-eco-2
+     - grade top, closing ECO 8/20 ps
+     - ECO; sign-off slack
+     - -2.8
+     - -25 ps
+     - +8.0
+     - 0
+     - 0
+     - 6,042
+   * - g1200-eco-3
+     - grade top, closing ECO 8/30 ps
+     - ECO; sign-off slack, flat timing
+     - +6.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,037
 
-Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, and make_signoff.rst for
-the runs that sign the design off.
+Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, g1200.rst for the
+1.2 GHz grade, and make_signoff.rst for the runs that sign the design off.
