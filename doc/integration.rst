@@ -317,6 +317,12 @@ is committed.
      - Checksum and source of each file, the commit and the flow's stamps
      - A0 and B0
 
+The 1.2 GHz speed grade goes to ``build/handoff/G1200/LEVEL`` with the same
+files but the B0 ones, written from the grade's layout (the top after its
+closing ECO) and its constraints, and with ``LEVEL_1200.sdc`` in place of
+``LEVEL.sdc``. Run its layout first with ``make grade-gds-slice
+grade-abstract-slice grade-eco-top``.
+
 In B0 every view is written from the B0 layout, and the mode constraints from
 ``LEVEL_b0.sdc``. You need the top's views for the SoC, and the slice's for
 flat timing. The Liberty views are written from constraints without the
@@ -324,6 +330,41 @@ driving cells, so that no arc includes a driver's delay. The mode constraints
 keep the driving cells and are written with the slow and fast corners loaded,
 so they hold the memories' derates of both. Timing through the SRAM macros
 rests on their typical-only model and is an estimate.
+
+1.2 GHz speed grade
+-------------------
+
+The grade takes A0's place in the chip. Its outline, pins, pin layers and
+supply straps at the top's boundary are A0's, which its sign-off configuration
+checks against A0's layout, so the floorplan of the chip does not change. The
+core clock runs at up to 1.2 GHz (0.833 ns) and ``hclk`` at 400 MHz, and the
+register crossing works over the whole range from 100 MHz. The top's port
+budgets in nanoseconds are A0's, and the port registers lie within 41.6 ps of
+the mean clock arrival at every corner.
+
+The grade's clock tree is built with A0's tree builder settings, and its
+insertion delay at the top's registers lies within 10 ps of A0's at every
+corner. Balance the chip's tree to the grade's own figures when you place the
+grade. The table gives the mean arrival at the top's registers, as the
+sign-off runs report it; the flat figures over all registers, as
+*Clock pins and insertion delay* gives them for A0, are not yet written for
+the grade.
+
+.. list-table:: Mean clock arrival at the top's registers (ps), sign-off runs ongole_cle.5 (A0) and ongole_cle_1200.1 (grade)
+   :header-rows: 1
+
+   * - Corner
+     - A0
+     - 1.2 GHz grade
+   * - SS
+     - 869.0
+     - 858.8
+   * - TT
+     - 623.8
+     - 619.0
+   * - FF
+     - 481.7
+     - 479.2
 
 Scan
 ----

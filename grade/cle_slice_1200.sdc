@@ -28,8 +28,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enable
 if {$sdc_mode eq "func"} {
+    # Hold scan enable low, so that functional mode times no shift path
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
+    # Hold scan enable high, so that shift mode times the chains and open clock gates
     set_case_analysis 1 [get_ports scan_en]
 }
 

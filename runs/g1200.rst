@@ -423,3 +423,46 @@ again against the top's register nearest the top's mean
 (``FLAT_PORT_REFERENCE=top``, the default), and found 191 failing setup
 ends on g1200-eco-1 against sign-off's 190.
 
+Sign-off runs of the grade
+--------------------------
+
+Both runs judged the layout described above (the slice g1200-slice-3 as
+rebuilt with the scan-shift minimums, byte-identical in its views, and the
+top g1200-eco-3), one at a time on this session's machine. Neither is
+signed off.
+
+ongole_cle_1200.1 (``signoff run signoff/ongole_cle_1200.toml -j 11``, 1 h
+49 min, 19.6 GB at most) passed 29 checks, setup +6.2 ps and hold +8.0 ps
+among them, and the clocks check with the port registers within 39.2 ps of
+the mean (limit 41.65 ps):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cle_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ongole_cle_1200: run once with --record, and commit it
+   SIGNOFF FAIL ongole_cle_1200 (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+It ran before the slice's own run, so its power (13.9 mW) and IR drop
+(0.25%) count the top's own cells only. It has to run again after the
+slice's run, with ``--record``.
+
+cle_slice_1200.1 (``signoff run signoff/cle_slice_1200.toml -j 12
+--record``) passed 28 checks and wrote its 14 figures to
+``runs/signoff.csv``: setup +13.6 ps at SS, hold +8.8 ps at FF, IR drop
+0.26%, 64.8 mW for the workload at 1.2 GHz (A0: 59.2 mW at 1.1 GHz), 48.9%
+utilization, and mutants 96.7% / 100%:
+
+.. code-block:: text
+
+   FAIL  exceptions   ...
+           2 of 2 exceptions have no reason (a comment of three words or more right above or after it, or -comment):
+           set_case_analysis at grade/cle_slice_1200.sdc:31, set_case_analysis at grade/cle_slice_1200.sdc:33
+   SIGNOFF FAIL cle_slice_1200 (not signed off): 28 passed; failed: exceptions; not applicable: antenna, rebuilt, levels, faults, record
+
+The grade's constraints had lost the comments of the two scan-enable case
+analyses that A0's carry. They are back, and ``signoff run
+signoff/cle_slice_1200.toml --only exceptions,sdc`` on the restored file
+passed both checks (3 of 3 and 22 of 22 items). The whole run is to be
+repeated in the next make signoff.

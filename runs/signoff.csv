@@ -13,6 +13,20 @@ cle_slice,setup_slack_ns,0.018205
 cle_slice,synth_cells,21349
 cle_slice,timed_endpoints,20190
 cle_slice,wire_length_um,335946
+cle_slice_1200,bench_latency_cycles,23
+cle_slice_1200,bench_query_cycles,52
+cle_slice_1200,cell_area_um2,4698.2
+cle_slice_1200,core_area_um2,32790.1
+cle_slice_1200,die_area_um2,33580.2
+cle_slice_1200,excepted_endpoints,0
+cle_slice_1200,exceptions,2
+cle_slice_1200,hold_slack_ns,0.008787
+cle_slice_1200,period_ns,0.833
+cle_slice_1200,power_mw,64.8346
+cle_slice_1200,setup_slack_ns,0.01355
+cle_slice_1200,synth_cells,22390
+cle_slice_1200,timed_endpoints,20190
+cle_slice_1200,wire_length_um,335714
 cle_slice_b0,b0_changed_cells,21
 cle_slice_b0,b0_changed_pct,0.0705954
 cle_slice_b0,bench_latency_cycles,23

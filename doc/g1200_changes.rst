@@ -1,0 +1,109 @@
+Ongole-CLE 1.2 GHz speed grade
+==============================
+
+The 1.2 GHz speed grade is a third build of Ongole-CLE beside A0 and B0, for
+the SoC's upper bin. It runs the core clock at 0.833 ns and closes on B0's
+hold uncertainty (10 ps) and transition limit (120 ps). It is built from A0's
+RTL in A0's outlines, with A0's pins and supply connections, so you place it
+where A0 stands. Its constraints are in ``grade/``, its sign-off
+configurations are ``signoff/cle_slice_1200.toml`` and
+``signoff/ongole_cle_1200.toml``, and ``make handoff-grade`` collects its
+views under ``build/handoff/G1200``.
+
+The tables in this note are written by ``make grade-note`` into
+``doc/g1200_changes_list.rst`` from the A0 and grade netlists and the sign-off
+runs below. Do not edit them by hand.
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note runs begins
+   :end-before: .. g1200-note runs ends
+
+Neither grade run is signed off yet. cle_slice_1200.1 failed only its
+exceptions check, because two case-analysis lines of the slice's constraints
+lacked their comments, which the constraints now carry. ongole_cle_1200.1
+failed its levels check, because it ran before the slice's own run had
+judged the slice's GDS, and so its power and IR drop leave out the eight
+slices. Both runs' timing, clock, area and bench figures stand as measured.
+
+RTL and cycles
+--------------
+
+The grade changes no RTL. Its bench runs at 0.833 ns give 52 cycles a query
+and 23 cycles from a query to its first correlation, as at 1.1 GHz, so no
+pipeline stage was added, and the issue hold, the output FIFO and the
+latency are A0's.
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note bench begins
+   :end-before: .. g1200-note bench ends
+
+Constraints and timing
+----------------------
+
+Both levels are synthesized again against the grade's constraints, and laid
+out with A0's floorplan, power grid and scripts. The top's port budgets keep
+their time in nanoseconds. The slice's budgets are set by group from flat
+timing of A0's top at 0.833 ns, with minimum input delays from the shortest
+trips at FF (*Ongole-CLE specification*, 1.2 GHz speed grade). Flat timing
+of the top counts the port budgets from the top's registers, as sign-off
+does.
+
+The top closes in three steps: the routed repair with 20 ps of setup and
+4 ps of hold in hand, then a closing ECO on the routed database that pads hold
+to 8 ps and repairs setup to 30 ps in its own view, adding 630 cells and
+resizing 97, with no cell moved and the tree untouched. The ECO is needed
+because an input delay gets no common-path credit, so each port path at the
+top pays the derate on both clock paths, and the routed repair's quick
+extraction saw those paths met where sign-off did not (``runs/g1200.rst``).
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note timing begins
+   :end-before: .. g1200-note timing ends
+
+Threshold voltages and hold buffers
+-----------------------------------
+
+A0 uses RVT and LVT cells only. The grade's slice closes without SLVT cells.
+The top's repairs may use SLVT, and they place it on the paths that they
+repair. The top's SLVT share stays below the specification's 25%, and its hold
+buffers below 8% of the cell area.
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note mix begins
+   :end-before: .. g1200-note mix ends
+
+Clock tree
+----------
+
+The trees are built with A0's settings at both levels. The top's insertion
+delay and the port-register window are in the table below and in
+*Ongole-CLE integration notes*, 1.2 GHz speed grade.
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note clock begins
+   :end-before: .. g1200-note clock ends
+
+Placement and area
+------------------
+
+The floorplans are A0's. The top's four ``clk`` scan chains take equal shares
+of its registers, so its placement differs from A0's. The slice's
+utilization rises above the outline's basis of 48%, because synthesis at
+0.833 ns adds cells and the repairs at the shorter period add buffers and
+sizes.
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note area begins
+   :end-before: .. g1200-note area ends
+
+Power
+-----
+
+Power is reported for the sustained workload at each build's own clock. The
+grade's top figure is the top's own cells only (see above); with eight slices
+of 64.8 mW it would be about 532 mW, an estimate until the top's run is
+repeated after the slice's.
+
+.. include:: g1200_changes_list.rst
+   :start-after: .. g1200-note power begins
+   :end-before: .. g1200-note power ends
