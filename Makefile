@@ -604,13 +604,22 @@ SIGNOFF_GRADE_CHECKS = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIG
 # grade's top and the rest of the checks. Each lane runs every step, so that
 # one failure does not hide the others, and writes its tally to
 # SIGNOFF_DIR/lanes; the target fails if any step did.
-SIGNOFF_STEPS_tops = signoff-run-ongole_cle $(if $(ECO_MK),signoff-run-ongole_cle_b0) \
-	$(SIGNOFF_A0_CHECKS) $(SIGNOFF_B0_CHECKS)
+SIGNOFF_STEPS_tops = $(SIGNOFF_A0_CHECKS) signoff-run-ongole_cle $(if $(ECO_MK),signoff-run-ongole_cle_b0) \
+	$(SIGNOFF_B0_CHECKS)
 SIGNOFF_STEPS_others = signoff-run-cle_slice $(if $(ECO_MK),signoff-run-cle_slice_b0) signoff-run-cle_slice_1200 \
 	signoff-run-ongole_cle_1200 $(SIGNOFF_A0_CASES) $(SIGNOFF_GRADE_CHECKS)
 SIGNOFF_CORES_tops ?= 7
 SIGNOFF_CORES_others ?= 8
 SIGNOFF_LANES = tops others
+
+# A top's levels check reads its slice's finished run, so a top's run waits
+# for that run in the other lane, STEP:PRIOR. A pair whose prior step is in
+# no lane is dropped, and a wait longer than SIGNOFF_WAIT_S fails the step.
+SIGNOFF_AFTER = signoff-run-ongole_cle:signoff-run-cle_slice signoff-run-ongole_cle_b0:signoff-run-cle_slice_b0 \
+	signoff-run-ongole_cle_1200:signoff-run-cle_slice_1200
+SIGNOFF_ALL_STEPS = $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_STEPS_$(lane)))
+SIGNOFF_WAITS = $(foreach pair,$(SIGNOFF_AFTER),$(if $(filter $(word 2,$(subst :, ,$(pair))),$(SIGNOFF_ALL_STEPS)),$(pair)))
+SIGNOFF_WAIT_S ?= 14400
 
 .PHONY: signoff signoff-build signoff-lanes
 signoff: signoff-build
@@ -639,9 +648,23 @@ signoff-lane-%:
 	@export MAKEFLAGS="$$(echo "$$MAKEFLAGS" | sed -E 's/ -j[0-9]* --jobserver-auth=[^ ]*//')"; \
 	passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS_$*); do \
+	  waited=ok; \
+	  for pair in $(SIGNOFF_WAITS); do \
+	    [ "$${pair%%:*}" = "$$step" ] || continue; \
+	    echo "signoff: $(*): $$step waits for $${pair#*:}"; \
+	    waited=$$(date +%s); \
+	    while [ ! -f $(SIGNOFF_DIR)/lanes/$${pair#*:}.done ]; do \
+	      if [ $$(( $$(date +%s) - waited )) -gt $(SIGNOFF_WAIT_S) ]; then waited=timeout; break; fi; \
+	      sleep 30; \
+	    done; \
+	    [ "$$waited" = timeout ] || waited=ok; \
+	  done; \
 	  echo "signoff: $(*): $${step//,/ }"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $${step//,/ } CHECK_DIR=$(SIGNOFF_CHECK_DIR) SIGNOFF_CORES=$(SIGNOFF_CORES_$*) \
+	  if [ "$$waited" = timeout ]; then \
+	    echo "signoff: $(*): $$step FAILED, its prior run did not end within $(SIGNOFF_WAIT_S) s"; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  elif $(MAKE) --no-print-directory $${step//,/ } CHECK_DIR=$(SIGNOFF_CHECK_DIR) SIGNOFF_CORES=$(SIGNOFF_CORES_$*) \
 	    > $(SIGNOFF_DIR)/lanes/$*.$$((passed + failed + 1)).log 2>&1; then \
 	    echo "signoff: $(*): $${step//,/ } passed in $$(( $$(date +%s) - start )) s"; \
 	    passed=$$((passed + 1)); \
@@ -650,6 +673,7 @@ signoff-lane-%:
 	    tail -n 40 $(SIGNOFF_DIR)/lanes/$*.$$((passed + failed + 1)).log | sed 's/^/  | /'; \
 	    failed=$$((failed + 1)); failures="$$failures $${step%%,*}"; \
 	  fi; \
+	  touch $(SIGNOFF_DIR)/lanes/$${step%%,*}.done; \
 	done; \
 	echo "$$passed $$failed$$failures" > $(SIGNOFF_DIR)/lanes/$*.result
 
