@@ -124,28 +124,81 @@ grade-sdc-top: grade-final-top
 # session of both corners saw ends as met that sign-off's own extraction,
 # corner by corner, finds short: hold by up to 11 ps at the ports, and, once
 # those are padded, setup by up to 16 ps on the same port paths at SS
-# (runs/g1200.rst, g1200-eco-1 to -3). So the ECO pads hold to 8 ps and
-# repairs setup to 30 ps in its own view.
+# (runs/g1200.rst, g1200-eco-1 to -3). One session of both corners also
+# counts the port budgets from a register that suits both, not from the slow
+# corner's own, which put its setup at the ports 7 to 12 ps above sign-off's.
+# The swap below gives those ports their setup at the slow corner alone, so
+# the ECO keeps 20 ps of setup in its own view, which leaves its hold repair
+# room on the ports that the swap made faster. Its view of hold lay within
+# 2 ps of sign-off's, so it pads hold to 2 ps: every picosecond of padding on
+# a port path costs about three of setup at SS.
 GRADE_ECO = g1200e
-GRADE_ECO_HOLD_MARGIN ?= 8
-GRADE_ECO_SETUP_MARGIN ?= 30
+GRADE_ECO_HOLD_MARGIN ?= 2
+GRADE_ECO_SETUP_MARGIN ?= 20
 GRADE_ECO_BUDGET_PCT ?= 3
+# The ECO's buffers are SLVT. The port paths' window between setup at SS and
+# hold at FF is narrow, since no common clock path offsets their derate, and
+# an SLVT buffer's delay falls less from SS to FF than an RVT one's (1.6 to
+# 1.7 times, against 1.9), so the hold delay that FF needs costs less setup.
+# The platform's own list (no xp and x1p cells, SDF, ICG) stays.
+GRADE_ECO_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
 GRADE_ECO_TOP = $(call FLOW_RESULTS,ongole_cle,$(GRADE_ECO))
-GRADE_ECO_TOP_INPUTS = $(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.spef $(GRADE_TOP_SDC) $(TOP_CONFIG) \
+GRADE_ECO_TOP_INPUTS = $(GRADE_PORT_VT_TOP)/6_final.odb $(GRADE_PORT_VT_TOP)/6_final.spef $(GRADE_TOP_SDC) $(TOP_CONFIG) \
 	$(B0_SCRIPTS) $(GRADE_SLICE_VIEW_FILES) $(ECO_DIR)/b0_eco.tcl
 GRADE_ECO_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) \
-	"ASAP7_USE_VT=$(GRADE_TOP_VT)" B0_A0_RESULTS=$(GRADE_TOP) B0_SDC=$(GRADE_TOP_SDC) \
+	"ASAP7_USE_VT=$(GRADE_TOP_VT)" B0_A0_RESULTS=$(GRADE_PORT_VT_TOP) B0_SDC=$(GRADE_TOP_SDC) \
 	B0_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) B0_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) B0_BUDGET_PCT=$(GRADE_ECO_BUDGET_PCT) \
-	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
+	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)" \
+	"DONT_USE_CELLS=$(GRADE_ECO_DONT_USE)"
 GRADE_ECO_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final \
 	SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)"
 
-.PHONY: grade-eco-top grade-eco-views-top grade-eco-sdc-top
+# SLVT delay cells on the input ports' paths
+# The routed repair pads the input ports' hold with RVT delay cells. Along
+# the chain from a port to its first other cell, each is swapped for the SLVT
+# cell of the same footprint, so that the wires stay, until the port has its
+# setup at the slow corner alone. Ahead of the ECO this leaves its hold
+# repair room: it pads what FF hold lost with SLVT buffers, and setup at SS
+# keeps the difference. After the ECO, whose one session of both corners
+# sees the ports' setup above sign-off's, the ports short of setup at SS are
+# swapped again, and a swap is taken back where hold at FF alone falls under
+# its limit.
+GRADE_PORT_VT = g1200v
+GRADE_PORT_VT_TOP = $(call FLOW_RESULTS,ongole_cle,$(GRADE_PORT_VT))
+GRADE_PORT_VT_PORTS ?= qry_valid qry_data* corr_ready feat_valid feat_data*
+GRADE_PORT_VT_SLACK_PS ?= 15
+# Hold at FF alone, in the flow's extraction, lay up to 4 ps above sign-off's
+# on the swapped ports
+GRADE_PORT_VT_FINAL_SLACK_PS ?= 8
+GRADE_PORT_VT_HOLD_PS ?= 6
+GRADE_PORT_VT_SECTIONS = ports tight_ports changed still_short
+grade_port_vt = do-b0-tcl B0_SCRIPT=$(GRADE_DIR)/port_vt.tcl B0_LOG=port_vt_$(1) PORT_VT_PASS=$(1) \
+	CORNERS=$(if $(filter setup,$(1)),slow,fast) PORT_VT_SDC=$(GRADE_TOP_SDC) "PORT_VT_PORTS=$(GRADE_PORT_VT_PORTS)" \
+	PORT_VT_SLACK_PS=$(2) PORT_VT_HOLD_PS=$(GRADE_PORT_VT_HOLD_PS) $(GRADE_TOP_SETTINGS)
+
+.PHONY: grade-port-vt-top
+grade-port-vt-top: B0_VARIANT = $(GRADE_PORT_VT)
+grade-port-vt-top: grade-gds-top
+	$(call b0_stage,ongole_cle,$(GRADE)_port_vt,$(GRADE_TOP)/6_final.odb $(GRADE_TOP)/6_final.spef $(GRADE_TOP_SDC) $(GRADE_DIR)/port_vt.tcl,$(call grade_port_vt,setup,$(GRADE_PORT_VT_SLACK_PS)) PORT_VT_ODB=$(GRADE_TOP)/6_final.odb PORT_VT_SPEF=$(GRADE_TOP)/6_final.spef PORT_VT_OUT=$(GRADE_PORT_VT_TOP)/6_final.odb PORT_VT_LIST=$(GRADE_PORT_VT_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_PORT_VT_TOP)/port_vt.txt "PORT_VT_COPY=$(GRADE_TOP)/6_final.spef $(GRADE_PORT_VT_TOP)/6_final.spef",6_final.odb,$(GRADE_PORT_VT_TOP)/port_vt.txt,$(GRADE_PORT_VT_SECTIONS))
+	@cat $(GRADE_PORT_VT_TOP)/port_vt.txt
+
+# Closing ECO, into the variant g1200r, then the second swap into g1200e
+GRADE_ECO_REPAIR = g1200r
+GRADE_ECO_REPAIR_TOP = $(call FLOW_RESULTS,ongole_cle,$(GRADE_ECO_REPAIR))
+GRADE_ECO_REPAIR_SPEF = $(FLOW_BUILD)/ongole_cle/reports/asap7/ongole_cle/$(GRADE_ECO_REPAIR)/b0_eco.spef
+
+.PHONY: grade-eco-repair-top grade-eco-top grade-eco-views-top grade-eco-sdc-top
+grade-eco-repair-top: B0_VARIANT = $(GRADE_ECO_REPAIR)
+grade-eco-repair-top: grade-port-vt-top
+	$(call b0_stage,ongole_cle,$(GRADE)_eco,$(GRADE_ECO_TOP_INPUTS),do-b0-tcl B0_SCRIPT=$(ECO_DIR)/b0_eco.tcl B0_LOG=eco B0_REPORT=$(GRADE_ECO_REPAIR_TOP)/eco.txt $(GRADE_ECO_TOP_SETTINGS),6_1_fill.odb,$(GRADE_ECO_REPAIR_TOP)/eco.txt,$(B0_ECO_SECTIONS))
+	@grep -v '_names:' $(GRADE_ECO_REPAIR_TOP)/eco.txt
+
 grade-eco-top: B0_VARIANT = $(GRADE_ECO)
-grade-eco-top: grade-gds-top
-	$(call b0_stage,ongole_cle,$(GRADE)_eco,$(GRADE_ECO_TOP_INPUTS),do-b0-tcl B0_SCRIPT=$(ECO_DIR)/b0_eco.tcl B0_LOG=eco B0_REPORT=$(GRADE_ECO_TOP)/eco.txt $(GRADE_ECO_TOP_SETTINGS),6_1_fill.odb,$(GRADE_ECO_TOP)/eco.txt,$(B0_ECO_SECTIONS))
-	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_eco $(TOP_CONFIG) $(GRADE_SLICE)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
-	@grep -v '_names:' $(GRADE_ECO_TOP)/eco.txt
+grade-eco-top: grade-eco-repair-top
+	$(call b0_stage,ongole_cle,$(GRADE)_vt_setup,$(TOP_STAMPS)/b0_$(GRADE)_eco $(GRADE_TOP_SDC) $(GRADE_DIR)/port_vt.tcl,$(call grade_port_vt,setup,$(GRADE_PORT_VT_FINAL_SLACK_PS)) PORT_VT_ODB=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_setup.txt,port_vt_setup.odb,$(GRADE_ECO_TOP)/port_vt_setup.txt,$(GRADE_PORT_VT_SECTIONS))
+	$(call b0_stage,ongole_cle,$(GRADE)_vt_hold,$(TOP_STAMPS)/b0_$(GRADE)_vt_setup,$(call grade_port_vt,hold) PORT_VT_ODB=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/6_1_fill.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_hold.txt "PORT_VT_COPY=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.sdc $(GRADE_ECO_TOP)/6_1_fill.sdc $(GRADE_ECO_REPAIR_TOP)/eco.txt $(GRADE_ECO_TOP)/eco.txt",6_1_fill.odb,$(GRADE_ECO_TOP)/port_vt_hold.txt,$(GRADE_PORT_VT_SECTIONS))
+	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_vt_hold $(TOP_CONFIG) $(GRADE_SLICE)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
+	@cat $(GRADE_ECO_TOP)/port_vt_setup.txt $(GRADE_ECO_TOP)/port_vt_hold.txt
 
 grade-eco-views-top: B0_VARIANT = $(GRADE_ECO)
 grade-eco-views-top: grade-eco-top
