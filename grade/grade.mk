@@ -9,9 +9,9 @@
 GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 GRADE = g1200
 GRADE_RESULTS = $(call FLOW_RESULTS,$(1),$(GRADE))
-# The grade's final databases: the slice as routed, the top after its
-# closing ECO (variant g1200e, below)
-GRADE_FINAL_RESULTS = $(call FLOW_RESULTS,$(1),$(if $(filter ongole_cle,$(1)),$(GRADE_ECO),$(GRADE)))
+# The grade's final databases: both levels after their closing ECOs
+# (variant g1200e, below)
+GRADE_FINAL_RESULTS = $(call FLOW_RESULTS,$(1),$(GRADE_ECO))
 
 GRADE_SLICE_NETLIST ?= $(FLOW_ROOT)/build/synth/cle_slice_1200/synth.v
 GRADE_SLICE_SDC ?= $(GRADE_DIR)/cle_slice_1200.sdc
@@ -61,12 +61,47 @@ grade-sdc-slice: grade-final-slice
 	$(call flow_stage,cle_slice,sdc_func,$(GRADE_SLICE_STAMPS)_final $(GRADE_SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,func) $(GRADE_SLICE_SETTINGS),cle_slice_func.sdc,$(GRADE))
 	$(call flow_stage,cle_slice,sdc_shift,$(GRADE_SLICE_STAMPS)_final $(GRADE_SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,shift) $(GRADE_SLICE_SETTINGS),cle_slice_shift.sdc,$(GRADE))
 
+# Closing ECO of the routed slice
+# eco/b0_eco.tcl on the routed slice, into the variant g1200e, as on the top:
+# cells added and resized in free sites only, the touched nets rerouted. The
+# routed slice left one net 0.5 ps over the 120 ps transition limit at
+# sign-off (a full adder's SN output into an INVx4, runs/g1200.rst), which
+# the ECO's repair_design takes with its slew margin. It keeps the routed
+# slice's hold and setup.
+GRADE_SLICE_FINAL = $(call FLOW_RESULTS,cle_slice,$(GRADE_ECO))
+GRADE_SLICE_ECO_HOLD_MARGIN ?= 2
+GRADE_SLICE_ECO_SETUP_MARGIN ?= 0
+GRADE_SLICE_ECO_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_SLICE_NETLIST) SDC_FILE=$(GRADE_SLICE_SDC) \
+	B0_A0_RESULTS=$(GRADE_SLICE) B0_SDC=$(GRADE_SLICE_SDC) \
+	B0_HOLD_MARGIN=$(GRADE_SLICE_ECO_HOLD_MARGIN) B0_SETUP_MARGIN=$(GRADE_SLICE_ECO_SETUP_MARGIN) \
+	B0_BUDGET_PCT=$(GRADE_ECO_BUDGET_PCT) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
+	"B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
+GRADE_SLICE_ECO_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl VIEWS_SOURCE=6_final \
+	SYNTH_NETLIST_FILES=$(GRADE_SLICE_NETLIST) SDC_FILE=$(GRADE_SLICE_SDC)
+GRADE_SLICE_ECO_INPUTS = $(GRADE_SLICE)/6_final.odb $(GRADE_SLICE)/6_final.spef $(GRADE_SLICE_SDC) $(SLICE_CONFIG) \
+	$(B0_SCRIPTS) $(ECO_DIR)/b0_eco.tcl
+
+.PHONY: grade-eco-slice grade-eco-sdc-slice
+grade-eco-slice: B0_VARIANT = $(GRADE_ECO)
+grade-eco-slice: grade-gds-slice
+	$(call b0_stage,cle_slice,$(GRADE)_eco,$(GRADE_SLICE_ECO_INPUTS),do-b0-tcl B0_SCRIPT=$(ECO_DIR)/b0_eco.tcl B0_LOG=eco B0_REPORT=$(GRADE_SLICE_FINAL)/eco.txt $(GRADE_SLICE_ECO_SETTINGS),6_1_fill.odb,$(GRADE_SLICE_FINAL)/eco.txt,$(B0_ECO_SECTIONS))
+	$(call b0_stage,cle_slice,$(GRADE)_final,$(SLICE_STAMPS)/b0_$(GRADE)_eco $(SLICE_CONFIG),do-6_report do-gds $(GRADE_SLICE_ECO_SETTINGS),6_final.gds)
+	$(call b0_stage,cle_slice,$(GRADE)_views_slow,$(SLICE_STAMPS)/b0_$(GRADE)_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=slow $(GRADE_SLICE_ECO_VIEWS_SETTINGS),cle_slice_slow.lib)
+	$(call b0_stage,cle_slice,$(GRADE)_views_typical,$(SLICE_STAMPS)/b0_$(GRADE)_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=typical $(GRADE_SLICE_ECO_VIEWS_SETTINGS),cle_slice_typical.lib)
+	$(call b0_stage,cle_slice,$(GRADE)_views_fast,$(SLICE_STAMPS)/b0_$(GRADE)_final $(FLOW_DIR)/scripts/write_views.tcl,do-views CORNERS=fast $(GRADE_SLICE_ECO_VIEWS_SETTINGS),cle_slice_fast.lib)
+	@grep -v '_names:' $(GRADE_SLICE_FINAL)/eco.txt
+
+grade-eco-sdc-slice: B0_VARIANT = $(GRADE_ECO)
+grade-eco-sdc-slice: grade-eco-slice
+	$(call b0_stage,cle_slice,$(GRADE)_sdc_func,$(SLICE_STAMPS)/b0_$(GRADE)_final $(GRADE_SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,func) SYNTH_NETLIST_FILES=$(GRADE_SLICE_NETLIST) SDC_FILE=$(GRADE_SLICE_SDC),cle_slice_func.sdc)
+	$(call b0_stage,cle_slice,$(GRADE)_sdc_shift,$(SLICE_STAMPS)/b0_$(GRADE)_final $(GRADE_SLICE_SDC) $(MODES_SCRIPT),$(call modes_settings,shift) SYNTH_NETLIST_FILES=$(GRADE_SLICE_NETLIST) SDC_FILE=$(GRADE_SLICE_SDC),cle_slice_shift.sdc)
+
 # Top
-# The grade's top reads the grade's slice views and GDS, whose content is in
+# The grade's top reads the closed slice's views and GDS, whose content is in
 # its stamps
 GRADE_TOP = $(call GRADE_RESULTS,ongole_cle)
 GRADE_TOP_STAMPS = $(TOP_STAMPS)/$(GRADE)
-GRADE_SLICE_VIEW_FILES = $(addprefix $(GRADE_SLICE)/,cle_slice.lef cle_slice_slow.lib cle_slice_typical.lib cle_slice_fast.lib)
+GRADE_SLICE_VIEW_FILES = $(addprefix $(GRADE_SLICE_FINAL)/,cle_slice.lef cle_slice_slow.lib cle_slice_typical.lib cle_slice_fast.lib)
 # The top's repairs may use SLVT cells, which A0 leaves out: at global route
 # they took the worst path from -81 to -2 ps with 23% of the cells
 # (runs/g1200.rst)
@@ -78,7 +113,7 @@ GRADE_TOP_VT ?= RVT LVT SLVT
 GRADE_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=4
 # The top's four clk chains share its registers equally
 GRADE_TOP_SCAN ?= SCAN_BALANCE=1
-GRADE_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) \
+GRADE_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) \
 	"ASAP7_USE_VT=$(GRADE_TOP_VT)" $(GRADE_ROUTE_MARGINS) $(GRADE_TOP_SCAN) $(TOP_LAYOUT_SETTINGS) $(GRADE_LAYOUT_SETTINGS)
 GRADE_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final $(GRADE_TOP_SETTINGS)
 
@@ -106,7 +141,7 @@ grade-final-top: grade-route-top
 	$(call flow_stage,ongole_cle,final,$(GRADE_TOP_STAMPS)_route $(TOP_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(GRADE_TOP_SETTINGS),6_final.def,$(GRADE))
 
 grade-gds-top: grade-final-top
-	$(call flow_stage,ongole_cle,gds,$(GRADE_TOP_STAMPS)_final $(TOP_CONFIG) $(GRADE_SLICE)/6_final.gds,do-gds ADDITIONAL_GDS=$(GRADE_SLICE)/6_final.gds $(GRADE_TOP_SETTINGS),6_final.gds,$(GRADE))
+	$(call flow_stage,ongole_cle,gds,$(GRADE_TOP_STAMPS)_final $(TOP_CONFIG) $(GRADE_SLICE_FINAL)/6_final.gds,do-gds ADDITIONAL_GDS=$(GRADE_SLICE_FINAL)/6_final.gds $(GRADE_TOP_SETTINGS),6_final.gds,$(GRADE))
 
 grade-abstract-top: grade-final-top
 	$(call flow_stage,ongole_cle,views_slow,$(GRADE_TOP_STAMPS)_final $(TOP_VIEWS_SCRIPTS) $(GRADE_SLICE_VIEW_FILES),do-views CORNERS=slow $(GRADE_TOP_VIEWS_SETTINGS),ongole_cle_slow.lib,$(GRADE))
@@ -145,13 +180,13 @@ GRADE_ECO_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_ASAP7_75t_R BUF*_A
 GRADE_ECO_TOP = $(call FLOW_RESULTS,ongole_cle,$(GRADE_ECO))
 GRADE_ECO_TOP_INPUTS = $(GRADE_PORT_VT_TOP)/6_final.odb $(GRADE_PORT_VT_TOP)/6_final.spef $(GRADE_TOP_SDC) $(TOP_CONFIG) \
 	$(B0_SCRIPTS) $(GRADE_SLICE_VIEW_FILES) $(ECO_DIR)/b0_eco.tcl
-GRADE_ECO_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) \
+GRADE_ECO_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) \
 	"ASAP7_USE_VT=$(GRADE_TOP_VT)" B0_A0_RESULTS=$(GRADE_PORT_VT_TOP) B0_SDC=$(GRADE_TOP_SDC) \
 	B0_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) B0_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) B0_BUDGET_PCT=$(GRADE_ECO_BUDGET_PCT) \
 	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)" \
 	"DONT_USE_CELLS=$(GRADE_ECO_DONT_USE)"
 GRADE_ECO_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final \
-	SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)"
+	SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) "ASAP7_USE_VT=$(GRADE_TOP_VT)"
 
 # SLVT delay cells on the input ports' paths
 # The routed repair pads the input ports' hold with RVT delay cells. Along
@@ -197,7 +232,7 @@ grade-eco-top: B0_VARIANT = $(GRADE_ECO)
 grade-eco-top: grade-eco-repair-top
 	$(call b0_stage,ongole_cle,$(GRADE)_vt_setup,$(TOP_STAMPS)/b0_$(GRADE)_eco $(GRADE_TOP_SDC) $(GRADE_DIR)/port_vt.tcl,$(call grade_port_vt,setup,$(GRADE_PORT_VT_FINAL_SLACK_PS)) PORT_VT_ODB=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_setup.txt,port_vt_setup.odb,$(GRADE_ECO_TOP)/port_vt_setup.txt,$(GRADE_PORT_VT_SECTIONS))
 	$(call b0_stage,ongole_cle,$(GRADE)_vt_hold,$(TOP_STAMPS)/b0_$(GRADE)_vt_setup,$(call grade_port_vt,hold) PORT_VT_ODB=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/6_1_fill.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_hold.txt "PORT_VT_COPY=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.sdc $(GRADE_ECO_TOP)/6_1_fill.sdc $(GRADE_ECO_REPAIR_TOP)/eco.txt $(GRADE_ECO_TOP)/eco.txt",6_1_fill.odb,$(GRADE_ECO_TOP)/port_vt_hold.txt,$(GRADE_PORT_VT_SECTIONS))
-	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_vt_hold $(TOP_CONFIG) $(GRADE_SLICE)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
+	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_vt_hold $(TOP_CONFIG) $(GRADE_SLICE_FINAL)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE_FINAL)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
 	@cat $(GRADE_ECO_TOP)/port_vt_setup.txt $(GRADE_ECO_TOP)/port_vt_hold.txt
 
 grade-eco-views-top: B0_VARIANT = $(GRADE_ECO)
@@ -230,7 +265,7 @@ GRADE_PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle_1200.1
 grade-physical-figures:
 	$(MAKE) --no-print-directory physical-figures PHYSICAL_SLICE_RUN=$(GRADE_PHYSICAL_SLICE_RUN) \
 	  PHYSICAL_TOP_RUN=$(GRADE_PHYSICAL_TOP_RUN) PHYSICAL_TOP_DB=$(GRADE_ECO_TOP)/6_final.odb \
-	  PHYSICAL_SLICE_LEF=$(GRADE_SLICE)/cle_slice.lef PHYSICAL_SDC=$(GRADE_TOP_SDC) \
+	  PHYSICAL_SLICE_LEF=$(GRADE_SLICE_FINAL)/cle_slice.lef PHYSICAL_SDC=$(GRADE_TOP_SDC) \
 	  PHYSICAL_DIR=$(CHECK_DIR)/physical_1200 PHYSICAL_TABLES=doc/physical_figures_1200.rst
 
 # Note of the grade against A0, from named sign-off runs of both
@@ -242,7 +277,7 @@ GRADE_NOTE_TOP_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle_1200.1
 .PHONY: grade-note
 grade-note:
 	python3 $(GRADE_DIR)/g1200_note.py --target grade-note --out $(FLOW_ROOT)/doc/g1200_changes_list.rst \
-	  --level cle_slice $(call FLOW_RESULTS,cle_slice) $(GRADE_SLICE) $(GRADE_NOTE_SLICE_A0_RUN) $(GRADE_NOTE_SLICE_RUN) \
+	  --level cle_slice $(call FLOW_RESULTS,cle_slice) $(GRADE_SLICE_FINAL) $(GRADE_NOTE_SLICE_A0_RUN) $(GRADE_NOTE_SLICE_RUN) \
 	  --level ongole_cle $(call FLOW_RESULTS,ongole_cle) $(GRADE_ECO_TOP) $(GRADE_NOTE_TOP_A0_RUN) $(GRADE_NOTE_TOP_RUN)
 
 # Picture of the grade's final top

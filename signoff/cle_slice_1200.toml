@@ -4,7 +4,7 @@ design = "designs/cle_slice_1200.json"
 
 [vars]
 a0 = "build/flow/cle_slice/results/asap7/cle_slice/base"
-results = "build/flow/cle_slice/results/asap7/cle_slice/g1200"
+results = "build/flow/cle_slice/results/asap7/cle_slice/g1200e"
 
 [files]
 synth = "build/synth/cle_slice_1200/synth.v"

@@ -8,7 +8,7 @@ a0 = "build/flow/ongole_cle/results/asap7/ongole_cle/base"
 # The closing ECO's database (grade/grade.mk, grade-eco-top)
 results = "build/flow/ongole_cle/results/asap7/ongole_cle/g1200e"
 # The grade's slice: its own run (signoff/cle_slice_1200.toml) judges this GDS
-slice = "build/flow/cle_slice/results/asap7/cle_slice/g1200"
+slice = "build/flow/cle_slice/results/asap7/cle_slice/g1200e"
 
 [files]
 synth = "build/synth/ongole_cle_1200/synth.v"
