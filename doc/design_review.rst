@@ -16,7 +16,7 @@ same databases. B0 results come from the trial and ECO stages recorded in
 repeated the sign-off runs and the project's checks on the released design,
 with 12 testbench runs, and all passed. DR-23 to DR-26 concern the released
 repository, and their states come from that run. DR-27 concerns release
-1.0.1, and its state comes from the make signoff run of 98ab6a5. G-1 to G-7
+1.0.1, and its state comes from the make signoff run of 98ab6a5. G-1 to G-9
 concern the 1.2 GHz speed grade; their states come from the grade's trials
 and sign-off runs recorded in ``runs/g1200.rst``.
 
@@ -307,7 +307,11 @@ and sign-off runs recorded in ``runs/g1200.rst``.
      - closed in make signoff of 98ab6a5: six survivors are killed by a
        named test in a case run, and one (slice, 9) is shown unreachable.
        The slice's mutant check now catches 102 itself (100% of control
-       mutants); the top's figures stay at 86.7% and 95.0%
+       mutants); the top's figures stay at 86.7% and 95.0%. In make signoff
+       of b85ab9d ``case-fill-pair`` failed: the proof of the edited fill
+       unit stopped first at the pair assertion of ``cle_fill.sv`` line 212,
+       not at the level 2 assertion that the case names, and a rerun gave
+       the same, so the case is a listed miss (``signoff/pending``)
    * - G-1
      - The 1.2 GHz grade has 24 cycles from a query to its first correlation
        and the RTL takes 23. A pipeline stage added for timing would move the
@@ -328,8 +332,11 @@ and sign-off runs recorded in ``runs/g1200.rst``.
      - The grade keeps A0's tree builder and settings; its insertion is
        published beside A0's in the grade's integration figures.
      - The clocks check of each grade sign-off run
-     - open until the grade's make signoff run: g1200-top-4 measured 859,
-       619 and 479 ps at SS, TT and FF (A0's run: 869, 624 and 482)
+     - closed: the mean over all registers is 847.2, 612.9 and 476.6 ps at
+       SS, TT and FF, within 4 ps of A0's, and the top's own registers lie
+       25 to 27 ps earlier than A0's; both are published in the grade's
+       integration note (ongole_cle_1200.3 with cle_slice_1200.3,
+       ``make grade-physical-figures``)
    * - G-3
      - One 60% budget at 0.833 ns gives every slice port 500 ps outside.
        Flat timing of A0's top at 0.833 ns puts the query vector's trip to
@@ -343,9 +350,10 @@ and sign-off runs recorded in ``runs/g1200.rst``.
        trip at FF (20 or 40 ps), in functional mode and scan shift alike.
      - ``grade/port_trips.tcl`` on flat timing (``runs/g1200.rst``); the
        slice's sign-off at SS and FF; flat timing of the top
-     - closed in layout: slice trial g1200-slice-3 meets every budget; the
-       first slice check in scan shift failed hold by 22 ps at the ports
-       while its minimums were zero there, and they now hold in both modes
+     - closed: cle_slice_1200.3 meets every budget in both modes (setup
+       +23.8 ps, hold +8.9 ps); the first slice check in scan shift failed
+       hold by 22 ps at the ports while its minimums were zero there, and
+       they now hold in both modes
    * - G-4
      - The top's hold buffers may take 8% of its cell area, about 1,180
        buffers above A0's count. A repair against the pre-route tree once
@@ -353,10 +361,11 @@ and sign-off runs recorded in ``runs/g1200.rst``.
      - serious
      - Hold is repaired only on the routed tree with extracted wires, with 4 ps
        in hand instead of A0's 8 (the grade's 10 ps uncertainty already holds
-       4 ps more), and the closing ECO pads only the ends that miss 8 ps.
+       4 ps more), and the closing ECO pads only the ends that miss 2 ps.
      - ``make check-targets`` on every trial (``runs/g1200.rst``)
-     - closed at 7.62% (6,158 buffers) after the closing ECO; the routed
-       trial with A0's margins took 8.37% and was stopped
+     - closed at 7.46% (6,156 buffers) after the closing ECO of b85ab9d; the
+       routed trial with A0's margins took 8.37% and was stopped, and swaps
+       up to 20 ps at the ports took 8.00% (g1200-eco-9)
    * - G-5
      - At 0.833 ns the port registers must lie within 41.6 ps of the mean
        clock arrival; A0's top had them within 38.8 ps of a 45 ps limit.
@@ -364,7 +373,7 @@ and sign-off runs recorded in ``runs/g1200.rst``.
      - The grade keeps A0's tree settings and checks the window on every
        tree trial.
      - The clocks check of sign-off
-     - closed in trial g1200-top-4: 39.1, 34.7 and 31.3 ps at SS, TT and FF
+     - closed in ongole_cle_1200.3: 34.1, 27.7 and 25.0 ps at SS, TT and FF
    * - G-6
      - Flat timing of the top counted the port budgets from the mean of all
        42,088 registers, the slices' too, while the specification counts
@@ -385,11 +394,40 @@ and sign-off runs recorded in ``runs/g1200.rst``.
        extraction, saw them met while sign-off found hold 11 ps short and,
        once padded, setup 16 ps short at SS.
      - moderate
-     - The grade's closing ECO pads hold to 8 ps and repairs setup to 30 ps
-       in its own view (``grade/grade.mk``, ``grade-eco-top``).
+     - The ports' delay cells are swapped to SLVT, whose delay varies less
+       between the corners, and the grade's closing ECO pads hold with SLVT
+       buffers (``grade/port_vt.tcl``, ``grade-eco-top`` in
+       ``grade/grade.mk``).
      - Sign-off slack of every ECO trial (``runs/g1200.rst``)
-     - closed in g1200-eco-3: setup +6.2 ps and hold +8.0 ps in every mode
-       and corner
+     - closed in sign-off's slack: setup +2.4 ps and hold +0.7 ps in every
+       mode and corner (g1200-eco-13); g1200-eco-3, whose netlist no commit
+       rebuilds, had +6.2 and +8.0
+   * - G-8
+     - The closing ECO times both corners in one session, where the port
+       budgets count from the register that suits both corners, not from
+       each corner's own as at sign-off. Its view of the input ports' setup
+       at SS lay 7 to 12 ps above sign-off's, and the rebuilt top's ECO left
+       134 ends 11.5 ps short at sign-off.
+     - moderate
+     - ``grade/port_vt.tcl`` times each corner alone: before the ECO it
+       swaps delay cells until every port has 15 ps of setup at SS, after
+       it until 8 ps, and takes a swap back where hold at FF falls under
+       6 ps. The ECO keeps 20 ps of setup in its own view.
+     - Sign-off slack, ``make check-flat-timing`` and ``make check-targets``
+       on each trial (``runs/g1200.rst``, g1200-eco-4 to -13)
+     - open: sign-off passes; flat timing misses setup by 1.2 and 0.5 ps on
+       two feature inputs of column 7, counting from a register 4 ps later
+   * - G-9
+     - The grade's routed slice has no repair of transition after routing.
+       One net, a full adder's SN output into an INVx4, reached 120.5 ps
+       at SS against the 120 ps limit in the slice's sign-off run of make
+       signoff b85ab9d.
+     - moderate
+     - ``make grade-eco-slice`` runs B0's ECO script on the routed slice
+       with its slew margin; it added one buffer. The top reads the closed
+       slice's views.
+     - The electrical check of the slice's sign-off run
+     - closed in cle_slice_1200.3: no pin over 120 ps
 
 Limits of the tests
 -------------------

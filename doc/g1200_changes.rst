@@ -18,12 +18,10 @@ runs below. Do not edit them by hand.
    :start-after: .. g1200-note runs begins
    :end-before: .. g1200-note runs ends
 
-Neither grade run is signed off yet. cle_slice_1200.1 failed only its
-exceptions check, because two case-analysis lines of the slice's constraints
-lacked their comments, which the constraints now carry. ongole_cle_1200.1
-failed its levels check, because it ran before the slice's own run had
-judged the slice's GDS, and so its power and IR drop leave out the eight
-slices. Both runs' timing, clock, area and bench figures stand as measured.
+Both grade runs, cle_slice_1200.3 and ongole_cle_1200.3, end in SIGNOFF
+PASS. The grade is not signed off, because the project's flat timing of the
+top misses setup by 1.20 ps at SS on two feature inputs, which sign-off
+passes (``signoff/pending``, ``runs/g1200.rst``).
 
 RTL and cycles
 --------------
@@ -48,13 +46,23 @@ trips at FF (*Ongole-CLE specification*, 1.2 GHz speed grade). Flat timing
 of the top counts the port budgets from the top's registers, as sign-off
 does.
 
-The top closes in three steps: the routed repair with 20 ps of setup and
-4 ps of hold in hand, then a closing ECO on the routed database that pads hold
-to 8 ps and repairs setup to 30 ps in its own view, adding 630 cells and
-resizing 97, with no cell moved and the tree untouched. The ECO is needed
-because an input delay gets no common-path credit, so each port path at the
-top pays the derate on both clock paths, and the routed repair's quick
-extraction saw those paths met where sign-off did not (``runs/g1200.rst``).
+The slice closes in the flow, and a closing ECO on its routed database
+adds one buffer for a net that sign-off found 0.5 ps over the 120 ps
+transition limit.
+
+The top closes in four steps. The routed repair keeps 20 ps of setup and
+4 ps of hold in hand. The input ports' delay cells are then swapped for SLVT
+cells of the same footprint, 821 of them, until every port has 15 ps of
+setup at SS timed alone. A closing ECO on the routed database pads hold to
+2 ps with SLVT buffers and keeps 20 ps of setup in its own view, adding 239
+cells and resizing 26, with no cell moved and the tree untouched. Last, the
+ports still short of 8 ps at SS get one more swap, which is taken back where
+hold at FF falls under 6 ps (one of eight swaps stays). An input delay gets
+no common-path credit, so each port path at the top pays the derate on both
+clock paths, and the window between setup at SS and hold at FF is a few
+picoseconds wide on the feature inputs of column 7. An SLVT delay cell slows
+less from FF to SS than an RVT one, so it buys hold at FF for less setup at
+SS (``runs/g1200.rst``).
 
 .. include:: g1200_changes_list.rst
    :start-after: .. g1200-note timing begins
@@ -65,7 +73,8 @@ Threshold voltages and hold buffers
 
 A0 uses RVT and LVT cells only. The grade's slice closes without SLVT cells.
 The top's repairs may use SLVT, and they place it on the paths that they
-repair. The top's SLVT share stays below the specification's 25%, and its hold
+repair, and the input ports' delay cells and the closing ECO's buffers are
+SLVT. The top's SLVT share stays below the specification's 25%, and its hold
 buffers below 8% of the cell area.
 
 .. include:: g1200_changes_list.rst
@@ -99,10 +108,8 @@ sizes.
 Power
 -----
 
-Power is reported for the sustained workload at each build's own clock. The
-grade's top figure is the top's own cells only (see above); with eight slices
-of 64.8 mW it would be about 532 mW, an estimate until the top's run is
-repeated after the slice's.
+Power is reported for the sustained workload at each build's own clock, with
+the eight slices in the top's figure.
 
 .. include:: g1200_changes_list.rst
    :start-after: .. g1200-note power begins

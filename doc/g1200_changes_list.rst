@@ -1,14 +1,14 @@
 .. Written by make grade-note from grade/g1200_note.py. Do not edit it by hand, edit the
    script or its inputs and run make grade-note again. Inputs (SHA-256, first 12 digits):
 
-   605fdc13a5f4  build/signoff-runs/cle_slice.8/report.json
+   a163ddffff02  build/signoff-runs/cle_slice.9/report.json
    928ffb2cc5ee  build/flow/cle_slice/results/asap7/cle_slice/base/6_final.v
-   7cdde4560c5e  build/signoff-runs/cle_slice_1200.1/report.json
-   a424afeb0b1e  build/flow/cle_slice/results/asap7/cle_slice/g1200/6_final.v
-   8fc623e49042  build/signoff-runs/ongole_cle.5/report.json
+   1fda053407b7  build/signoff-runs/cle_slice_1200.3/report.json
+   d46d925d8608  build/flow/cle_slice/results/asap7/cle_slice/g1200e/6_final.v
+   9547a29aa74a  build/signoff-runs/ongole_cle.6/report.json
    2e4101b5596d  build/flow/ongole_cle/results/asap7/ongole_cle/base/6_final.v
-   eba878cf677c  build/signoff-runs/ongole_cle_1200.1/report.json
-   d4f7d87f0595  build/flow/ongole_cle/results/asap7/ongole_cle/g1200e/6_final.v
+   303c13ab970a  build/signoff-runs/ongole_cle_1200.3/report.json
+   5dc92bf30434  build/flow/ongole_cle/results/asap7/ongole_cle/g1200e/6_final.v
 
 .. g1200-note runs begins
 
@@ -21,20 +21,20 @@
      - Verdict
    * - ``cle_slice``
      - A0
-     - cle_slice.8
+     - cle_slice.9
      - PASS
    * - ``cle_slice``
      - 1.2 GHz grade
-     - cle_slice_1200.1
-     - FAIL
+     - cle_slice_1200.3
+     - PASS
    * - ``ongole_cle``
      - A0
-     - ongole_cle.5
+     - ongole_cle.6
      - PASS
    * - ``ongole_cle``
      - 1.2 GHz grade
-     - ongole_cle_1200.1
-     - FAIL
+     - ongole_cle_1200.3
+     - PASS
 
 .. g1200-note runs ends
 
@@ -54,36 +54,36 @@
      - -76.0
    * - Setup slack, func mode at SS (ps)
      - +18.2
-     - +13.5
-     - -4.7
+     - +23.8
+     - +5.6
    * - Setup slack, func mode at TT (ps)
      - +121.6
-     - +93.1
-     - -28.5
+     - +99.0
+     - -22.6
    * - Setup slack, func mode at FF (ps)
      - +170.6
-     - +129.5
-     - -41.1
+     - +134.8
+     - -35.8
    * - Setup slack, worst of every mode and corner (ps)
      - +18.2
-     - +13.5
-     - -4.7
+     - +23.8
+     - +5.6
    * - Hold slack, func mode at SS (ps)
      - +33.5
-     - +17.9
-     - -15.6
+     - +22.1
+     - -11.4
    * - Hold slack, func mode at TT (ps)
      - +18.5
-     - +18.6
-     - +0.1
+     - +17.9
+     - -0.6
    * - Hold slack, func mode at FF (ps)
      - +6.9
-     - +8.8
-     - +1.9
+     - +8.9
+     - +2.0
    * - Hold slack, worst of every mode and corner (ps)
      - +6.9
-     - +8.8
-     - +1.9
+     - +8.9
+     - +2.0
 
 .. list-table:: Timing of ``ongole_cle``
    :header-rows: 1
@@ -99,36 +99,36 @@
      - -76.0
    * - Setup slack, func mode at SS (ps)
      - +12.9
-     - +6.2
-     - -6.7
+     - +2.4
+     - -10.5
    * - Setup slack, func mode at TT (ps)
      - +140.5
-     - +120.1
-     - -20.4
+     - +124.7
+     - -15.8
    * - Setup slack, func mode at FF (ps)
      - +212.6
-     - +171.1
-     - -41.5
+     - +178.0
+     - -34.6
    * - Setup slack, worst of every mode and corner (ps)
      - +12.9
-     - +6.2
-     - -6.7
+     - +2.4
+     - -10.5
    * - Hold slack, func mode at SS (ps)
      - +33.0
-     - +21.7
-     - -11.3
+     - +26.3
+     - -6.7
    * - Hold slack, func mode at TT (ps)
      - +19.8
-     - +12.7
-     - -7.1
+     - +15.7
+     - -4.1
    * - Hold slack, func mode at FF (ps)
      - +13.4
-     - +8.0
-     - -5.4
+     - +0.7
+     - -12.7
    * - Hold slack, worst of every mode and corner (ps)
      - +13.4
-     - +8.0
-     - -5.4
+     - +0.7
+     - -12.7
 
 .. g1200-note timing ends
 
@@ -144,28 +144,28 @@
      - Change
    * - Insertion delay of clk at SS (ps)
      - 299.4
-     - 306.2
-     - +6.8
+     - 320.1
+     - +20.7
    * - Insertion delay of clk at TT (ps)
      - 216.1
-     - 220.7
-     - +4.6
+     - 231.1
+     - +15.0
    * - Insertion delay of clk at FF (ps)
      - 168.4
-     - 172.0
-     - +3.6
+     - 180.1
+     - +11.7
    * - Clock skew (ps)
      - 41.2
-     - 48.7
-     - +7.5
+     - 40.9
+     - -0.3
    * - Port skew (ps)
      - 19.0
-     - 15.4
-     - -3.6
+     - 17.6
+     - -1.4
    * - Clock slew (ps)
      - 43.6
-     - 39.7
-     - -3.9
+     - 41.9
+     - -1.7
 
 .. list-table:: Clock tree of ``ongole_cle``
    :header-rows: 1
@@ -177,40 +177,40 @@
      - Change
    * - Insertion delay of clk at SS (ps)
      - 869.0
-     - 858.8
-     - -10.2
+     - 842.3
+     - -26.7
    * - Insertion delay of clk at TT (ps)
      - 623.8
-     - 619.0
-     - -4.8
+     - 598.1
+     - -25.7
    * - Insertion delay of clk at FF (ps)
      - 481.7
-     - 479.2
-     - -2.5
+     - 456.8
+     - -24.9
    * - Insertion delay of hclk at SS (ps)
      - 187.4
-     - 188.6
-     - +1.2
+     - 185.7
+     - -1.7
    * - Insertion delay of hclk at TT (ps)
      - 136.7
-     - 136.5
-     - -0.2
+     - 136.2
+     - -0.5
    * - Insertion delay of hclk at FF (ps)
      - 107.1
-     - 106.2
-     - -0.9
+     - 107.1
+     - 0.0
    * - Clock skew (ps)
      - 79.3
-     - 99.6
-     - +20.3
+     - 85.5
+     - +6.2
    * - Port skew (ps)
      - 38.8
-     - 39.2
-     - +0.4
+     - 34.1
+     - -4.7
    * - Clock slew (ps)
      - 39.0
-     - 35.0
-     - -4.0
+     - 39.9
+     - +0.9
 
 .. g1200-note clock ends
 
@@ -226,24 +226,24 @@
      - Change
    * - RVT cells
      - 21,536 (72.4%)
-     - 24,116 (70.2%)
-     - +2,580 (share -2.2 points)
+     - 22,952 (66.1%)
+     - +1,416 (share -6.3 points)
    * - LVT cells
      - 8,211 (27.6%)
-     - 10,241 (29.8%)
-     - +2,030 (share +2.2 points)
+     - 11,776 (33.9%)
+     - +3,565 (share +6.3 points)
    * - SLVT cells
      - 0 (0.0%)
      - 0 (0.0%)
      - 0
    * - Logic cells
      - 29,747
-     - 34,357
-     - +4,610 (+15.5%)
+     - 34,728
+     - +4,981 (+16.7%)
    * - Hold buffers
      - 1,556 (5.2%)
-     - 2,024 (5.9%)
-     - +468 (share +0.7 points)
+     - 2,021 (5.8%)
+     - +465 (share +0.6 points)
    * - Macros and blocks, not counted above
      - 8
      - 8
@@ -259,24 +259,24 @@
      - Change
    * - RVT cells
      - 28,799 (72.0%)
-     - 30,333 (70.2%)
-     - +1,534 (share -1.7 points)
+     - 29,725 (69.5%)
+     - +926 (share -2.4 points)
    * - LVT cells
      - 11,221 (28.0%)
-     - 6,079 (14.1%)
-     - -5,142 (share -14.0 points)
+     - 6,270 (14.7%)
+     - -4,951 (share -13.4 points)
    * - SLVT cells
      - 0 (0.0%)
-     - 6,774 (15.7%)
-     - +6,774 (share +15.7 points)
+     - 6,745 (15.8%)
+     - +6,745 (share +15.8 points)
    * - Logic cells
      - 40,020
-     - 43,186
-     - +3,166 (+7.9%)
+     - 42,740
+     - +2,720 (+6.8%)
    * - Hold buffers
      - 5,308 (13.3%)
-     - 6,158 (14.3%)
-     - +850 (share +1.0 points)
+     - 6,156 (14.4%)
+     - +848 (share +1.1 points)
    * - Macros and blocks, not counted above
      - 8
      - 8
@@ -296,28 +296,28 @@
      - Change
    * - Synthesized cells
      - 21,349
-     - 22,390
-     - +1,041 (+4.9%)
+     - 22,167
+     - +818 (+3.8%)
    * - Placed cells
      - 29,747
-     - 34,357
-     - +4,610 (+15.5%)
+     - 34,728
+     - +4,981 (+16.7%)
    * - Standard cell area (µm²)
      - 4,315.1
-     - 4,698.2
-     - +383.1 (+8.9%)
+     - 4,794.6
+     - +479.5 (+11.1%)
    * - Utilisation (%)
      - 47.8
-     - 48.9
-     - +1.1
+     - 49.2
+     - +1.4
    * - Wire length (µm)
      - 335,946
-     - 335,714
-     - -232 (-0.07%)
+     - 354,108
+     - +18,162 (+5.4%)
    * - Vias
      - 345,372
-     - 357,727
-     - +12,355 (+3.6%)
+     - 373,411
+     - +28,039 (+8.1%)
 
 .. list-table:: Area and routing of ``ongole_cle``
    :header-rows: 1
@@ -333,24 +333,24 @@
      - -263 (-1.2%)
    * - Placed cells
      - 40,020
-     - 43,186
-     - +3,166 (+7.9%)
+     - 42,740
+     - +2,720 (+6.8%)
    * - Standard cell area (µm²)
      - 5,839.7
-     - 6,036.5
-     - +196.8 (+3.4%)
+     - 5,977.2
+     - +137.5 (+2.4%)
    * - Utilisation (%)
      - 75.3
      - 75.4
      - +0.1
    * - Wire length (µm)
      - 605,077
-     - 597,985
-     - -7,092 (-1.2%)
+     - 591,050
+     - -14,027 (-2.3%)
    * - Vias
      - 385,251
-     - 409,585
-     - +24,334 (+6.3%)
+     - 390,494
+     - +5,243 (+1.4%)
 
 .. g1200-note area ends
 
@@ -366,36 +366,36 @@
      - Change
    * - Total power (mW)
      - 59.24
-     - 64.83
-     - +5.59 (+9.4%)
+     - 65.37
+     - +6.13 (+10.3%)
    * - Internal power (mW)
      - 29.25
-     - 32.29
-     - +3.04 (+10.4%)
+     - 32.50
+     - +3.25 (+11.1%)
    * - Switching power (mW)
      - 4.94
-     - 5.34
-     - +0.40 (+8.1%)
+     - 5.67
+     - +0.73 (+14.8%)
    * - Clock power (mW)
      - 1.99
-     - 2.42
-     - +0.43 (+21.6%)
+     - 2.49
+     - +0.50 (+25.2%)
    * - Macro power (mW)
      - 49.21
      - 53.57
      - +4.36 (+8.9%)
    * - Leakage power (µW)
      - 1,043.1
-     - 1,045.5
-     - +2.4 (+0.23%)
+     - 1,047.9
+     - +4.8 (+0.46%)
    * - IR drop (mV)
      - 1.57
-     - 1.79
-     - +0.22
+     - 1.59
+     - +0.02
    * - IR drop, share of the supply (%)
      - 0.22
-     - 0.26
-     - +0.04
+     - 0.23
+     - +0.01
 
 .. list-table:: Power of ``ongole_cle``
    :header-rows: 1
@@ -407,36 +407,36 @@
      - Change
    * - Total power (mW)
      - 486.96
-     - 13.88
-     - -473.08 (-97.2%)
+     - 536.98
+     - +50.02 (+10.3%)
    * - Internal power (mW)
      - 7.69
-     - 8.18
-     - +0.49 (+6.4%)
+     - 8.31
+     - +0.62 (+8.1%)
    * - Switching power (mW)
      - 5.35
-     - 5.60
-     - +0.25 (+4.7%)
+     - 5.58
+     - +0.23 (+4.3%)
    * - Clock power (mW)
      - 3.56
-     - 3.38
-     - -0.18 (-5.1%)
+     - 3.59
+     - +0.03 (+0.84%)
    * - Macro power (mW)
      - 473.90
-     - 0.00
-     - -473.90 (-100.0%)
+     - 522.99
+     - +49.09 (+10.4%)
    * - Leakage power (µW)
      - 21.2
-     - 100.1
-     - +78.9 (+372.3%)
+     - 98.7
+     - +77.5 (+365.7%)
    * - IR drop (mV)
      - 8.13
-     - 1.75
-     - -6.38
+     - 8.97
+     - +0.84
    * - IR drop, share of the supply (%)
      - 1.16
-     - 0.25
-     - -0.91
+     - 1.28
+     - +0.12
 
 .. g1200-note power ends
 

@@ -318,10 +318,10 @@ is committed.
      - A0 and B0
 
 The 1.2 GHz speed grade goes to ``build/handoff/G1200/LEVEL`` with the same
-files but the B0 ones, written from the grade's layout (the top after its
-closing ECO) and its constraints, and with ``LEVEL_1200.sdc`` in place of
-``LEVEL.sdc``. Run its layout first with ``make grade-gds-slice
-grade-abstract-slice grade-eco-top``.
+files but the B0 ones, written from the grade's layout (both levels after
+their closing ECOs) and its constraints, and with ``LEVEL_1200.sdc`` in place
+of ``LEVEL.sdc``. Run its layout first with ``make grade-gds-slice
+grade-eco-slice grade-gds-top grade-eco-top``.
 
 In B0 every view is written from the B0 layout, and the mode constraints from
 ``LEVEL_b0.sdc``. You need the top's views for the SoC, and the slice's for
@@ -342,29 +342,19 @@ register crossing works over the whole range from 100 MHz. The top's port
 budgets in nanoseconds are A0's, and the port registers lie within 41.6 ps of
 the mean clock arrival at every corner.
 
-The grade's clock tree is built with A0's tree builder settings, and its
-insertion delay at the top's registers lies within 10 ps of A0's at every
-corner. Balance the chip's tree to the grade's own figures when you place the
-grade. The table gives the mean arrival at the top's registers, as the
-sign-off runs report it; the flat figures over all registers, as
-*Clock pins and insertion delay* gives them for A0, are not yet written for
-the grade.
+The grade's clock tree is built with A0's tree builder settings. Balance the
+chip's tree to the grade's mean over all registers, as *Clock pins and
+insertion delay* gives it for A0: 847.2, 612.9 and 476.6 ps at SS, TT and FF,
+within 4 ps of A0's 843.3, 613.5 and 480.1 ps. The mean over the top's own
+registers, from which the port budgets count, lies 25 to 27 ps earlier than
+A0's (842.2 against 869.0 ps at SS), and the slices' registers lie later, so
+the grade's spread from min to max is its own. The port budgets in
+nanoseconds are A0's. The table is written by ``make grade-physical-figures``
+from sign-off runs ongole_cle_1200.3 and cle_slice_1200.3.
 
-.. list-table:: Mean clock arrival at the top's registers (ps), sign-off runs ongole_cle.5 (A0) and ongole_cle_1200.1 (grade)
-   :header-rows: 1
-
-   * - Corner
-     - A0
-     - 1.2 GHz grade
-   * - SS
-     - 869.0
-     - 858.8
-   * - TT
-     - 623.8
-     - 619.0
-   * - FF
-     - 481.7
-     - 479.2
+.. include:: physical_figures_1200.rst
+   :start-after: .. figures: insertion-delay
+   :end-before: .. figures: end
 
 Scan
 ----

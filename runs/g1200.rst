@@ -466,3 +466,197 @@ analyses that A0's carry. They are back, and ``signoff run
 signoff/cle_slice_1200.toml --only exceptions,sdc`` on the restored file
 passed both checks (3 of 3 and 22 of 22 items). The whole run is to be
 repeated in the next make signoff.
+
+Rebuild from the committed scripts
+----------------------------------
+
+The grade was built again from commit 8ec20e5 on a new machine with an
+empty build folder (``make grade-synth-slice grade-synth-top grade-gds-slice
+grade-abstract-slice grade-gds-top grade-eco-top``, eight layout threads).
+A0's slice from the same checkout reproduced release 1.0.1: its sign-off
+run passed 29 checks with the record check comparing every figure equal to
+``runs/signoff.csv``.
+
+The grade did not reproduce the layout judged above. Its slice netlist has
+22,175 cells (22,167 counted as sign-off counts them) against the 22,390 of
+the netlist behind cle_slice_1200.1. Synthesis gives the same netlist at 1
+to 12 threads and for the constraints of commits a9dfce2, f1dd154 and
+9396113, so the netlist judged above came from inputs that no commit holds.
+The slice built from this netlist closes in the flow (setup +17.3 ps,
+hold +9.1 ps). The top built on its views gets its routed repair's 5,516
+hold buffers in the first pass against 5,503, and the closing ECO then
+failed its own rule:
+
+.. code-block:: text
+
+   B0 ECO: A0 with B0 constraints: setup WNS -14.06 ps (120 ends), hold WNS 2.02 ps (0 ends), 0 slew violations
+   B0 ECO: B0 routed: setup WNS -9.05 ps (8 ends), hold WNS 0.69 ps (0 ends), 0 slew violations
+   B0 ECO: FAULT: setup misses by 9.05 ps after the ECO
+
+``signoff run --only slack,corners`` on the routed top before the ECO
+missed setup by 21.2 ps at SS on 260 ends and held hold by 2.1 ps at FF.
+The misses are all input ports: ``feat_data`` into
+``u_tile_ctrl.g_capture[N].captured`` and ``qry_data`` into the slices'
+``qv_data``. The worst feature path carries four RVT delay cells that the
+routed repair put in for hold, 278 ps at SS and 96 ps at FF. Its capture
+register in column 7 takes the clock 19 ps before the budgets' reference
+register at SS and 41 ps after it at FF, so the window between setup at SS
+and hold at FF is a few ps wide, as G-7 describes.
+
+A delay cell of SLVT slows less from FF to SS than an RVT one (1.65 times
+for HB3xp67 against 1.97 in the kit's tables), so the hold delay that FF
+needs costs less setup at SS. ``grade/port_vt.tcl`` swaps the buffers and
+delay cells along each input port's chain for the SLVT cells of the same
+footprint, which keeps every wire, one cell at a time and the slowest
+first, until the port has its setup at the slow corner timed alone. A
+second pass at the fast corner alone takes swaps back where hold falls
+short. The trials judged each database with sign-off's slack check (setup
+at SS, hold at FF, both modes), ``make check-flat-timing`` and
+``make check-targets``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Sign-off slack, setup / hold
+     - Flat timing at SS
+     - Hold buffers, SLVT
+   * - g1200-eco-4
+     - ECO as committed (hold 8, setup 30)
+     - ECO stopped, setup -9.05 in its own view
+     - not run
+     - not counted
+   * - g1200-eco-5
+     - the ECO's buffers SLVT
+     - -11.5 (134 ends) / +1.7
+     - not run
+     - 7.34%, 14.3% before the ECO
+   * - g1200-eco-6
+     - every chain of every port swapped whole (3,644 cells)
+     - ECO stopped: 6,338 cells changed, over its 3% budget
+     - not run
+     - not counted
+   * - g1200-eco-7
+     - swaps before the ECO up to 15 ps at SS (821 cells)
+     - +2.2 / -1.4 (4 ends, ``qry_data`` into ``u_slice_7``)
+     - not run
+     - 7.58%, 16.0%
+   * - g1200-eco-8
+     - the ECO keeps 20 ps of setup, not 30
+     - +2.7 / +0.8
+     - -1.15 (2 ends)
+     - 7.74%, 16.2%
+   * - g1200-eco-9
+     - swaps up to 20 ps (1,003 cells)
+     - not run
+     - -0.87 (1 end)
+     - 8.00%, 17.0%; stopped
+   * - g1200-eco-10
+     - back to 15 ps; the ECO pads hold to 4 ps
+     - +2.7 / +0.9
+     - -1.60 (2 ends)
+     - 7.57%, 16.0%
+   * - g1200-eco-11
+     - swaps after the ECO up to 8 ps at SS, taken back under 3 ps of hold
+       at FF (8 swapped, none taken back)
+     - +2.7 / -1.0 (6 ends, ``feat_data`` into column 7)
+     - pass, +2.18
+     - 7.57%, 16.0%
+   * - g1200-eco-12
+     - taken back under 8 ps of hold (all 8)
+     - +2.7 / +0.9
+     - -1.60 (2 ends)
+     - 7.57%, 16.0%
+   * - g1200-eco-13
+     - the ECO pads hold to 2 ps; taken back under 6 ps (7 of 8)
+     - +2.4 / +0.7
+     - -1.20 (2 ends)
+     - 7.46%, 15.8%
+
+g1200-eco-13 is commit b85ab9d. The ECO's session of both corners counts
+the port budgets from the register that suits both corners best, not from
+the slow corner's own, and so saw the ports' setup 7 to 12 ps above
+sign-off's; its 20 ps of setup covers that. The fast corner alone, in the
+flow's extraction, saw the swapped ports' hold up to 4 ps above sign-off's
+(g1200-eco-11), so a swap stays only with 6 ps of hold. Every picosecond of
+padding on these paths costs about three of setup at SS, so the ECO pads
+hold to 2 ps, where its own view lay within 2 ps of sign-off's.
+
+Two feature inputs of column 7 stay open in flat timing:
+
+.. code-block:: text
+
+   flat:       -1.20  feat_data[484] -> u_tile_ctrl.g_capture[7].captured[36]$_DFF_P_  (clk)
+   flat:       -0.50  feat_data[486] -> u_tile_ctrl.g_capture[7].captured[38]$_DFF_P_  (clk)
+
+Their paths are equal in both views, and flat timing counts the budget from
+a register 4 ps later at SS (879.7 ps against 875.6 ps): its reference is
+the register nearest the mean of the top's 6,825 edge-triggered registers
+of ``clk``, while the constraints' own choice, at the slow corner alone on
+the top with the slices as their models, picks another register. Sign-off's hold at FF leaves no room to swap
+another delay cell on these two paths (g1200-eco-11). A fix has to change
+the column-7 capture registers' clock arrival across the corners, or the
+delay composition of those two paths, and is not done.
+
+The closing ECO of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the make signoff run of b85ab9d (``runs/make_signoff.rst``) the grade's
+slice passed 28 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 456 s
+           fail slew/func/SS: 2 pins over; worst _32609_/SN 0.1205 ns (at most 0.12), _32610_/A 0.1205 ns (at most 0.12)
+   SIGNOFF FAIL cle_slice_1200 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The net is a full adder's SN output (FAx1) into an INVx4, 122.0 ps in the
+flow's own extraction. The routed slice has no repair of transition after
+routing, which the top's routed repair gives it. ``make grade-eco-slice``
+now runs B0's ECO script on the routed slice, as on the top, into the
+variant g1200e: it added one buffer on that net and changed nothing else
+(hold 2 ps and setup 0 ps of margin, both already met). The slice's timing
+views then differ only in the slice's area (15,802.088 against 15,802.161
+um\ :sup:`2`), and the top rebuilt on them has a byte-identical routed DEF.
+The grade top's run of that make signoff was stopped, since its levels
+check needs a passing slice run; both grade runs were repeated on commit
+a24dbc5.
+
+Sign-off runs of a24dbc5
+------------------------
+
+Both grade runs were repeated on commit a24dbc5, in the session's own
+checkout, whose build the committed targets had made from an empty folder:
+the slice first, on 8 threads beside the B0 top's run of the make signoff
+lanes, then the top on 8 threads once the slice's run had ended. Both ended
+in SIGNOFF PASS and wrote their figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   cle_slice_1200.3 (1,294 s to its last check)
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=22167 die_area_um2=33580
+     core_area_um2=32790 cell_area_um2=4794.6 wire_length_um=3.5411e+05 power_mw=65.374
+     period_ns=0.833 setup_slack_ns=0.023765 hold_slack_ns=0.008947 timed_endpoints=20190
+     exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cle_slice_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   ongole_cle_1200.3 (4,228 s)
+   figures: bench_query_cycles=52 bench_latency_cycles=23 synth_cells=22222 die_area_um2=3.6887e+05
+     core_area_um2=3.652e+05 cell_area_um2=5977.2 wire_length_um=5.9105e+05 power_mw=536.98
+     period_ns=0.833 setup_slack_ns=0.002384 hold_slack_ns=0.000724 timed_endpoints=31248
+     exceptions=10 excepted_endpoints=1876 max_delays_ns=13.333 multicycles=3
+   SIGNOFF PASS ongole_cle_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's port registers lie within 34.1, 27.7 and 25.0 ps of the mean at
+SS, TT and FF (limit 41.65 ps); the static IR drop is 0.23% in the slice
+and 1.28% at the top; the top's power with its eight slices is 537 mW for
+the workload at 1.2 GHz. The project's checks on the same databases:
+``make check-scan`` passes on both levels (4 and 5 chains, the longest top
+chain 10,507 cycles), ``make check-targets`` passes on both (slice 49.2%
+utilization, no SLVT, hold buffers 3.49%; top 15.8% SLVT, hold buffers
+7.46%), and ``make check-flat-timing`` fails at SS in functional mode on
+the two feature inputs above (setup -1.20 ps, hold +22.4 ps at SS; +9.13 ps
+of hold at FF, +186 ps of setup at FF, and both corners of shift mode
+pass). The grade is therefore not signed off: its flat timing and the
+fill-pair case stand in ``signoff/pending``.

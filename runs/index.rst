@@ -305,6 +305,132 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 6,037
+   * - g1200-eco-4
+     - grade top rebuilt from 8ec20e5, ECO as committed
+     - ECO, stopped
+     - -9.1 (ECO's view)
+     - not timed
+     - +0.7 (ECO's view)
+     - 0
+     - not run
+     - not counted
+   * - g1200-eco-5
+     - grade top, ECO buffers SLVT
+     - ECO; sign-off slack
+     - -11.5
+     - -0.42 ns
+     - +1.7
+     - 0
+     - not run
+     - 5,971
+   * - g1200-eco-6
+     - grade top, every port chain swapped to SLVT
+     - ECO, stopped (6,338 cells)
+     - +22.3 (ECO's view)
+     - not timed
+     - +8.5 (ECO's view)
+     - 0
+     - not run
+     - not counted
+   * - g1200-eco-7
+     - grade top, swaps to 15 ps before the ECO
+     - ECO; sign-off slack
+     - +2.2
+     - 0
+     - -1.4
+     - 0
+     - not run
+     - 5,985
+   * - g1200-eco-8
+     - grade top, ECO keeps 20 ps of setup
+     - ECO; sign-off slack, flat timing
+     - +2.7
+     - 0
+     - +0.8
+     - 0
+     - not run
+     - not recorded
+   * - g1200-eco-10
+     - grade top, ECO pads hold to 4 ps
+     - ECO; sign-off slack, flat timing
+     - +2.7
+     - 0
+     - +0.9
+     - 0
+     - not run
+     - not recorded
+   * - g1200-eco-11
+     - grade top, swaps after the ECO, 3 ps hold guard
+     - ECO; sign-off slack, flat timing
+     - +2.7
+     - 0
+     - -1.0
+     - 0
+     - not run
+     - not recorded
+   * - g1200-eco-13
+     - grade top, ECO pads hold to 2 ps, 6 ps hold guard (b85ab9d)
+     - ECO; sign-off slack, flat timing
+     - +2.4
+     - 0
+     - +0.7
+     - 0
+     - not run
+     - not recorded
+   * - cle_slice_1200.2
+     - grade slice, routed (make signoff of b85ab9d)
+     - sign-off, failed electrical (120.5 ps on one net)
+     - +23.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,795
+   * - ongole_cle_1200.2
+     - grade top (make signoff of b85ab9d)
+     - sign-off, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - 5,977
+   * - cle_slice_1200.3
+     - grade slice after its closing ECO (a24dbc5)
+     - sign-off, SIGNOFF PASS
+     - +23.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,795
+   * - ongole_cle_1200.3
+     - grade top (a24dbc5)
+     - sign-off, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 5,977
+   * - cle_slice.9, ongole_cle.6
+     - A0 (make signoff of b85ab9d)
+     - sign-off, SIGNOFF PASS
+     - +18.2 / +12.9
+     - 0
+     - +6.9 / +13.4
+     - 0
+     - 0
+     - 4,315 / 5,840
+   * - cle_slice_b0.4, ongole_cle_b0.4
+     - B0 (make signoff of b85ab9d)
+     - sign-off, SIGNOFF PASS
+     - +18.7 / +12.9
+     - 0
+     - +6.5 / +9.3
+     - 0
+     - 0
+     - 4,316 / 5,840
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, g1200.rst for the
 1.2 GHz grade, and make_signoff.rst for the runs that sign the design off.

@@ -1,8 +1,124 @@
 Runs of make signoff
 ====================
 
-Each section records one ``make signoff`` run that signed a release off,
-the newest first.
+Each section records one ``make signoff`` run of a release or a release
+candidate, the newest first.
+
+Release 1.1 candidate: make signoff of b85ab9d
+----------------------------------------------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` ran from a fresh clone of commit
+b85ab9d, with ``build/`` linked to a new, empty folder, on a machine that had
+not built the design before. It rebuilt A0, the 1.2 GHz grade and B0 from RTL
+to GDS with the flow's fixed 8 threads (9 min 14 s), then ran its two lanes
+side by side, the tops' lane on 7 sign-off threads and the other on 8, each
+top's run waiting for its slice's. It started at 23:07:20 on 23 December 2026
+and ended at 02:16:48, 3 h 9 min in all, of which the lanes took 10,814 s.
+No other work ran on the machine's cores, except short timing sessions of
+the grade's top and the slice ECO below, each on up to 4 threads.
+
+It ended with ``signoff: 20 passed, 4 failed: signoff-run-cle_slice_1200
+signoff-run-ongole_cle_1200 case-fill-pair check-flat-timing``. Every step of
+A0 and B0 passed, and their four sign-off runs, cle_slice.9, ongole_cle.6,
+cle_slice_b0.4 and ongole_cle_b0.4, wrote figures byte for byte equal to the
+committed ``runs/signoff.csv``, so A0 and B0 stand exactly as released in
+1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Result
+     - Wall time
+   * - ``make check-scan``, slice and top (A0)
+     - tops
+     - pass
+     - 1 s and 5 s
+   * - ``make check-flat-timing`` (A0)
+     - tops
+     - pass, 4 sessions
+     - 41 s
+   * - ``signoff run signoff/cle_slice.toml`` (cle_slice.9)
+     - others
+     - SIGNOFF PASS, 28 checks
+     - 1,337 s
+   * - ``signoff run signoff/ongole_cle.toml`` (ongole_cle.6), after the
+       slice's run
+     - tops
+     - SIGNOFF PASS, 29 checks
+     - 4,647 s
+   * - ``signoff run signoff/cle_slice_b0.toml`` (cle_slice_b0.4)
+     - others
+     - SIGNOFF PASS, 29 checks
+     - 1,402 s
+   * - ``signoff run signoff/ongole_cle_b0.toml`` (ongole_cle_b0.4)
+     - tops
+     - SIGNOFF PASS, 30 checks
+     - 4,779 s
+   * - ``make check-flat-timing`` and ``make check-scan`` (B0)
+     - tops
+     - pass
+     - 44 s, 1 s and 5 s
+   * - ``signoff run signoff/cle_slice_1200.toml`` (cle_slice_1200.2)
+     - others
+     - SIGNOFF FAIL: electrical, 28 checks passed
+     - 1,249 s
+   * - ``signoff run signoff/ongole_cle_1200.toml`` (ongole_cle_1200.2)
+     - others
+     - stopped after 1,689 s, since its levels check needs a passing slice
+       run
+     - 1,689 s
+   * - ``make check-reset``, ``case-reset``, ``prove-fill-pair``
+     - others
+     - pass
+     - 1 s, 3 s, 1 s
+   * - ``make case-fill-pair``
+     - others
+     - FAILED: the proof failed at another assertion than the case names
+     - 154 s
+   * - ``make -j3 case-mutants SIGNOFF_CORES=4``
+     - others
+     - 3 cases, each failing as expected
+     - 231 s
+   * - ``make check-targets``, slice and top (A0; grade)
+     - others
+     - pass
+     - 1 s each
+   * - ``make check-flat-timing`` (grade)
+     - others
+     - FAILED: setup -1.20 ps at SS on 2 ends
+     - 45 s
+   * - ``make check-scan``, slice and top (grade)
+     - others
+     - pass
+     - 2 s and 4 s
+
+The grade's slice run failed electrical on one net 0.5 ps over the 120 ps
+transition limit, which the slice's closing ECO of commit a24dbc5 mends
+(``runs/g1200.rst``). ``case-fill-pair`` failed the same way when run again
+alone: the edited fill unit breaks both the pair assertion of
+``cle_fill.sv`` line 212 and the level 2 assertion that the case names, and
+this machine's proof engine reports the first, where 1.0.1's run reported
+the second. Both misses stand in ``signoff/pending``.
+
+After the run, on commit a24dbc5 in the session's own checkout (whose
+build the same targets had made; the grade's routed DEFs equal the clone's,
+and the top's rebuilt on the closed slice's views is byte-identical),
+``signoff run signoff/cle_slice_1200.toml -j 8 --record`` (cle_slice_1200.3)
+and then ``signoff run signoff/ongole_cle_1200.toml -j 8 --record``
+(ongole_cle_1200.3) ran beside the B0 top's run of the lanes. Both ended
+in SIGNOFF PASS (29 and 30 checks, 1,294 s and 4,228 s), and the top's
+levels check passed on the slice's run. ``make check-scan`` and ``make
+check-targets`` passed on both closed grade levels; ``make
+check-flat-timing`` of the grade still fails, by 1.20 ps at SS on two
+feature inputs (``runs/g1200.rst``).
+
+So in this candidate all six configurations reached SIGNOFF PASS, A0's and
+B0's in the make signoff run itself and the grade's in two runs after it
+on the next commit, while two project checks fail: the grade's flat timing
+and ``case-fill-pair``. Release 1.1 is not declared, and no single make
+signoff run has yet passed every step.
 
 Release 1.0.1: make signoff of 98ab6a5
 --------------------------------------

@@ -15,18 +15,18 @@ cle_slice,timed_endpoints,20190
 cle_slice,wire_length_um,335946
 cle_slice_1200,bench_latency_cycles,23
 cle_slice_1200,bench_query_cycles,52
-cle_slice_1200,cell_area_um2,4698.2
+cle_slice_1200,cell_area_um2,4794.63
 cle_slice_1200,core_area_um2,32790.1
 cle_slice_1200,die_area_um2,33580.2
 cle_slice_1200,excepted_endpoints,0
 cle_slice_1200,exceptions,2
-cle_slice_1200,hold_slack_ns,0.008787
+cle_slice_1200,hold_slack_ns,0.008947
 cle_slice_1200,period_ns,0.833
-cle_slice_1200,power_mw,64.8346
-cle_slice_1200,setup_slack_ns,0.01355
-cle_slice_1200,synth_cells,22390
+cle_slice_1200,power_mw,65.3739
+cle_slice_1200,setup_slack_ns,0.023765
+cle_slice_1200,synth_cells,22167
 cle_slice_1200,timed_endpoints,20190
-cle_slice_1200,wire_length_um,335714
+cle_slice_1200,wire_length_um,354108
 cle_slice_b0,b0_changed_cells,21
 cle_slice_b0,b0_changed_pct,0.0705954
 cle_slice_b0,bench_latency_cycles,23
@@ -59,6 +59,22 @@ ongole_cle,setup_slack_ns,0.012858
 ongole_cle,synth_cells,22485
 ongole_cle,timed_endpoints,31248
 ongole_cle,wire_length_um,605077
+ongole_cle_1200,bench_latency_cycles,23
+ongole_cle_1200,bench_query_cycles,52
+ongole_cle_1200,cell_area_um2,5977.25
+ongole_cle_1200,core_area_um2,365198
+ongole_cle_1200,die_area_um2,368867
+ongole_cle_1200,excepted_endpoints,1876
+ongole_cle_1200,exceptions,10
+ongole_cle_1200,hold_slack_ns,0.000724
+ongole_cle_1200,max_delays_ns,13.333
+ongole_cle_1200,multicycles,3
+ongole_cle_1200,period_ns,0.833
+ongole_cle_1200,power_mw,536.984
+ongole_cle_1200,setup_slack_ns,0.002384
+ongole_cle_1200,synth_cells,22222
+ongole_cle_1200,timed_endpoints,31248
+ongole_cle_1200,wire_length_um,591050
 ongole_cle_b0,b0_changed_cells,47
 ongole_cle_b0,b0_changed_pct,0.117441
 ongole_cle_b0,bench_latency_cycles,23
