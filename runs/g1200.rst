@@ -594,7 +594,12 @@ Their paths are equal in both views, and flat timing counts the budget from
 a register 4 ps later at SS (879.7 ps against 875.6 ps): its reference is
 the register nearest the mean of the top's 6,825 edge-triggered registers
 of ``clk``, while the constraints' own choice, at the slow corner alone on
-the top with the slices as their models, picks another register. Sign-off's hold at FF leaves no room to swap
+the top with the slices as their models, picks another register. Timed that
+way on a24dbc5's top, the mean of the top's 6,833 rising-edge registers,
+midway between early and late arrival, is 824.9 ps; flat timing's reference
+(``u_interp.g_slot[26].stored[7]``) lies at 825.6 ps and the constraints'
+(``u_broadcast.g_slice[3].entry``) at 822.3 ps, so the two choices of the
+mean's register differ by 3.3 ps before any difference of extraction. Sign-off's hold at FF leaves no room to swap
 another delay cell on these two paths (g1200-eco-11). A fix has to change
 the column-7 capture registers' clock arrival across the corners, or the
 delay composition of those two paths, and is not done.
