@@ -385,8 +385,9 @@ and sign-off runs recorded in ``runs/g1200.rst``.
        top's register nearest the top's mean.
      - ``make check-flat-timing`` on A0, B0 and the grade;
        ``make case-flat-timing``
-     - closed on the grade's top (g1200-eco-3); A0 and B0 are checked again
-       in the next make signoff run
+     - closed: A0 and B0 pass flat timing from the top's registers in make
+       signoff of b85ab9d; the grade's top misses it by 1.20 ps on two
+       feature inputs (G-8)
    * - G-7
      - The top's port paths pay the derate on both clock paths, about 60 ps
        at FF, since an input delay has no common-path credit. The routed
