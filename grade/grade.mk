@@ -207,9 +207,22 @@ GRADE_PORT_VT_SLACK_PS ?= 15
 GRADE_PORT_VT_FINAL_SLACK_PS ?= 8
 GRADE_PORT_VT_HOLD_PS ?= 6
 GRADE_PORT_VT_SECTIONS = ports tight_ports changed still_short
+# The mix passes after them give each port still short of its setup aim the
+# mix of RVT, LVT and SLVT over its chain's cells with the largest margin
+# over both aims, setup at SS and hold at FF, each timed at its corner alone;
+# no mix may leave hold at either corner under GRADE_PORT_VT_HOLD_PS. The
+# swaps alone move a cell's whole delay between corners: on the column 7
+# feature inputs they left 2.8 to 5 ps of setup at SS and 13 to 14 of hold at
+# FF, and flat timing, which counts the budgets from a register 4 ps later,
+# missed setup by 1.2 ps. The mixes, which change up to six cells of a chain,
+# left 11 to 12 ps of each (runs/g1200.rst).
+GRADE_PORT_VT_MIX_SETUP_PS ?= 8
+GRADE_PORT_VT_MIX_HOLD_PS ?= 8
+GRADE_PORT_VT_MIX_CELLS ?= 6
 grade_port_vt = do-b0-tcl B0_SCRIPT=$(GRADE_DIR)/port_vt.tcl B0_LOG=port_vt_$(1) PORT_VT_PASS=$(1) \
-	CORNERS=$(if $(filter setup,$(1)),slow,fast) PORT_VT_SDC=$(GRADE_TOP_SDC) "PORT_VT_PORTS=$(GRADE_PORT_VT_PORTS)" \
-	PORT_VT_SLACK_PS=$(2) PORT_VT_HOLD_PS=$(GRADE_PORT_VT_HOLD_PS) $(GRADE_TOP_SETTINGS)
+	CORNERS=$(if $(filter setup mix_setup,$(1)),slow,fast) PORT_VT_SDC=$(GRADE_TOP_SDC) "PORT_VT_PORTS=$(GRADE_PORT_VT_PORTS)" \
+	PORT_VT_SLACK_PS=$(2) PORT_VT_HOLD_PS=$(GRADE_PORT_VT_HOLD_PS) PORT_VT_MIX_SETUP_PS=$(GRADE_PORT_VT_MIX_SETUP_PS) \
+	PORT_VT_MIX_HOLD_PS=$(GRADE_PORT_VT_MIX_HOLD_PS) PORT_VT_MIX_CELLS=$(GRADE_PORT_VT_MIX_CELLS) $(GRADE_TOP_SETTINGS)
 
 .PHONY: grade-port-vt-top
 grade-port-vt-top: B0_VARIANT = $(GRADE_PORT_VT)
@@ -231,9 +244,12 @@ grade-eco-repair-top: grade-port-vt-top
 grade-eco-top: B0_VARIANT = $(GRADE_ECO)
 grade-eco-top: grade-eco-repair-top
 	$(call b0_stage,ongole_cle,$(GRADE)_vt_setup,$(TOP_STAMPS)/b0_$(GRADE)_eco $(GRADE_TOP_SDC) $(GRADE_DIR)/port_vt.tcl,$(call grade_port_vt,setup,$(GRADE_PORT_VT_FINAL_SLACK_PS)) PORT_VT_ODB=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_setup.txt,port_vt_setup.odb,$(GRADE_ECO_TOP)/port_vt_setup.txt,$(GRADE_PORT_VT_SECTIONS))
-	$(call b0_stage,ongole_cle,$(GRADE)_vt_hold,$(TOP_STAMPS)/b0_$(GRADE)_vt_setup,$(call grade_port_vt,hold) PORT_VT_ODB=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/6_1_fill.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_hold.txt "PORT_VT_COPY=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.sdc $(GRADE_ECO_TOP)/6_1_fill.sdc $(GRADE_ECO_REPAIR_TOP)/eco.txt $(GRADE_ECO_TOP)/eco.txt",6_1_fill.odb,$(GRADE_ECO_TOP)/port_vt_hold.txt,$(GRADE_PORT_VT_SECTIONS))
-	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_vt_hold $(TOP_CONFIG) $(GRADE_SLICE_FINAL)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE_FINAL)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
-	@cat $(GRADE_ECO_TOP)/port_vt_setup.txt $(GRADE_ECO_TOP)/port_vt_hold.txt
+	$(call b0_stage,ongole_cle,$(GRADE)_vt_hold,$(TOP_STAMPS)/b0_$(GRADE)_vt_setup,$(call grade_port_vt,hold) PORT_VT_ODB=$(GRADE_ECO_TOP)/port_vt_setup.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/port_vt_hold.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_swaps.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_hold.txt "PORT_VT_COPY=$(GRADE_ECO_REPAIR_TOP)/6_1_fill.sdc $(GRADE_ECO_TOP)/6_1_fill.sdc $(GRADE_ECO_REPAIR_TOP)/eco.txt $(GRADE_ECO_TOP)/eco.txt",port_vt_hold.odb,$(GRADE_ECO_TOP)/port_vt_hold.txt,$(GRADE_PORT_VT_SECTIONS))
+	$(call b0_stage,ongole_cle,$(GRADE)_vt_mix_setup,$(TOP_STAMPS)/b0_$(GRADE)_vt_hold $(GRADE_DIR)/port_vt.tcl,$(call grade_port_vt,mix_setup) PORT_VT_ODB=$(GRADE_ECO_TOP)/port_vt_hold.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/port_vt_mix_setup.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_mixes.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_mix_setup.txt,port_vt_mixes.txt,$(GRADE_ECO_TOP)/port_vt_mix_setup.txt,$(GRADE_PORT_VT_SECTIONS))
+	$(call b0_stage,ongole_cle,$(GRADE)_vt_mix_hold,$(TOP_STAMPS)/b0_$(GRADE)_vt_mix_setup $(GRADE_DIR)/port_vt.tcl,$(call grade_port_vt,mix_hold) PORT_VT_ODB=$(GRADE_ECO_TOP)/port_vt_hold.odb PORT_VT_SPEF=$(GRADE_ECO_REPAIR_SPEF) PORT_VT_OUT=$(GRADE_ECO_TOP)/6_1_fill.odb PORT_VT_LIST=$(GRADE_ECO_TOP)/port_vt_mixes.txt PORT_VT_REPORT=$(GRADE_ECO_TOP)/port_vt_mix_hold.txt PORT_VT_MIX_CHOICES=$(GRADE_ECO_TOP)/port_vt_mix_choices.txt,6_1_fill.odb,$(GRADE_ECO_TOP)/port_vt_mix_hold.txt,$(GRADE_PORT_VT_SECTIONS))
+	$(call b0_stage,ongole_cle,$(GRADE)_final,$(TOP_STAMPS)/b0_$(GRADE)_vt_mix_hold $(TOP_CONFIG) $(GRADE_SLICE_FINAL)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(GRADE_SLICE_FINAL)/6_final.gds $(GRADE_ECO_TOP_SETTINGS),6_final.gds)
+	@cat $(GRADE_ECO_TOP)/port_vt_setup.txt $(GRADE_ECO_TOP)/port_vt_hold.txt $(GRADE_ECO_TOP)/port_vt_mix_setup.txt \
+	  $(GRADE_ECO_TOP)/port_vt_mix_hold.txt $(GRADE_ECO_TOP)/port_vt_mix_choices.txt
 
 grade-eco-views-top: B0_VARIANT = $(GRADE_ECO)
 grade-eco-views-top: grade-eco-top

@@ -1,4 +1,12 @@
-# SLVT delay cells on the top's input paths
+# SLVT delay cells on the top's input paths, and mixes of threshold voltage
+# over the chains of the ports that stay short of setup
+#
+# PORT_VT_PASS: setup (slow corner) swaps chain cells to SLVT until each port
+# has PORT_VT_SLACK_PS; hold (fast corner) takes swaps back under
+# PORT_VT_HOLD_PS; mix_setup (slow corner) times every RVT, LVT and SLVT mix
+# of the chains of ports short of PORT_VT_MIX_SETUP_PS into the table
+# PORT_VT_LIST; mix_hold (fast corner) times each mix's hold and keeps the
+# best one (below).
 
 proc port_vt_fail {message} {
   puts "port Vt: ERROR: $message"
@@ -25,19 +33,35 @@ if {[file normalize $out_odb] eq [file normalize $in_odb]} {
 file mkdir [file dirname $out_odb]
 file delete -force $out_odb $report
 
-# The setup pass times the slow corner alone and the hold pass the fast one,
-# each as sign-off does, so that the reference register of the port budgets
-# is the one nearest that corner's mean
-set vt_corner [dict get {setup slow hold fast} $pass]
+# The setup passes time the slow corner alone and the hold passes the fast
+# one, each as sign-off does, so that the reference register of the port
+# budgets is the one nearest that corner's mean
+if {$pass ni {setup hold mix_setup mix_hold}} {
+  port_vt_fail "PORT_VT_PASS must be setup, hold, mix_setup or mix_hold, not '$pass'"
+}
+set vt_corner [dict get {setup slow hold fast mix_setup slow mix_hold fast} $pass]
 if {$::env(CORNERS) ne $vt_corner} {
   port_vt_fail "the $pass pass times the $vt_corner corner alone: CORNERS must be '$vt_corner', not '$::env(CORNERS)'"
 }
 if {$pass eq "setup"} {
   set limit $::env(PORT_VT_SLACK_PS)
   file delete -force $swap_list
-} else {
+} elseif {$pass eq "hold"} {
   set limit $::env(PORT_VT_HOLD_PS)
   port_vt_file $swap_list
+} else {
+  # The mix passes: PORT_VT_LIST is the table of the setup session, which
+  # the hold session reads
+  set limit $::env(PORT_VT_MIX_SETUP_PS)
+  set mix_hold_ps $::env(PORT_VT_MIX_HOLD_PS)
+  set hold_floor $::env(PORT_VT_HOLD_PS)
+  set max_cells $::env(PORT_VT_MIX_CELLS)
+  if {$pass eq "mix_setup"} {
+    file delete -force $swap_list
+  } elseif {![file isfile $swap_list]} {
+    # Empty where no port was short of setup, but never missing
+    port_vt_fail "missing file $swap_list"
+  }
 }
 
 # Load the routed top
@@ -109,6 +133,88 @@ proc swap_to {inst target} {
   $inst swapMaster $master
 }
 
+# The input ports that match the patterns, in the order of the patterns and
+# then of the database
+proc input_ports {block patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
+# Those of them short of the setup limit at this corner; the counts of ports
+# and of short ports go to the report. Each port's chain is its own, so a
+# change on one port leaves the others' slack as it was.
+proc short_input_ports {block patterns limit} {
+  upvar #0 ports ports tight tight
+  set found {}
+  foreach bterm [input_ports $block $patterns] {
+    incr ports
+    if {[port_slack [$bterm getName] max] < $limit} {
+      incr tight
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# The chain cells that a mix may change: the delay cells first, the slowest
+# first, up to the given count
+proc mix_cells {chain count} {
+  set ranked {}
+  set index 0
+  foreach inst $chain {
+    lappend ranked [list [swap_rank $inst] $index $inst]
+    incr index
+  }
+  set cells {}
+  foreach entry [lrange [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0 [expr {$count - 1}]] {
+    lappend cells [lindex $entry 2]
+  }
+  return $cells
+}
+
+# Every choice of RVT, LVT and SLVT over the cells, the first cell varying
+# slowest
+proc mix_all {present} {
+  set mixes {{}}
+  foreach master $present {
+    if {![regexp {^(.*)_(R|L|SL)$} $master -> stem]} {
+      port_vt_fail "no threshold voltage in the cell name $master"
+    }
+    set longer {}
+    foreach mix $mixes {
+      foreach vt {R L SL} {
+        lappend longer [concat $mix [list ${stem}_$vt]]
+      }
+    }
+    set mixes $longer
+  }
+  return $mixes
+}
+
+proc mix_apply {cells mix} {
+  foreach inst $cells master $mix {
+    if {[[$inst getMaster] getName] ne $master} {
+      swap_to $inst $master
+    }
+  }
+}
+
+# Order of two keys {margin in 1/20 ps, negated} {changed cells} {SLVT cells}
+proc mix_before {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
+}
+
 set ports 0
 set tight 0
 set changed 0
@@ -118,40 +224,142 @@ if {$pass eq "setup"} {
   # Swap chain cells of each port short of setup to the SLVT cell of the same
   # name and footprint, one at a time, until the port has the slack limit
   set list_file [open $swap_list w]
-  foreach pattern $port_patterns {
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {![string match $pattern $name] || [$bterm getIoType] ne "INPUT"} {
-        continue
+  foreach bterm [short_input_ports $block $port_patterns $limit] {
+    set name [$bterm getName]
+    set chain {}
+    foreach inst [chain_cells [$bterm getNet]] {
+      if {![string match *_SL [[$inst getMaster] getName]]} {
+        lappend chain [list [swap_rank $inst] $inst]
       }
-      incr ports
+    }
+    foreach entry [lsort -integer -index 0 $chain] {
+      set inst [lindex $entry 1]
+      set from [[$inst getMaster] getName]
+      regsub {_(R|L)$} $from {_SL} target
+      swap_to $inst $target
+      puts $list_file "$name [$inst getName] $from $target"
+      incr changed
       if {[port_slack $name max] >= $limit} {
-        continue
+        break
       }
-      incr tight
-      set chain {}
-      foreach inst [chain_cells [$bterm getNet]] {
-        if {![string match *_SL [[$inst getMaster] getName]]} {
-          lappend chain [list [swap_rank $inst] $inst]
-        }
-      }
-      foreach entry [lsort -integer -index 0 $chain] {
-        set inst [lindex $entry 1]
-        set from [[$inst getMaster] getName]
-        regsub {_(R|L)$} $from {_SL} target
-        swap_to $inst $target
-        puts $list_file "$name [$inst getName] $from $target"
-        incr changed
-        if {[port_slack $name max] >= $limit} {
-          break
-        }
-      }
-      if {[port_slack $name max] < $limit} {
-        incr short
-      }
+    }
+    if {[port_slack $name max] < $limit} {
+      incr short
     }
   }
   close $list_file
+} elseif {$pass eq "mix_setup"} {
+  # Each port short of setup at SS: every mix of RVT, LVT and SLVT over its
+  # chain's cells (the same footprint and pins, so the wires stay), timed
+  # here at the slow corner alone and written to the table with the port's
+  # cells, their present cells and the slack of each mix. The database is
+  # left as it came.
+  set table [open $swap_list w]
+  foreach bterm [short_input_ports $block $port_patterns $limit] {
+    set name [$bterm getName]
+    set cells [mix_cells [chain_cells [$bterm getNet]] $max_cells]
+    if {![llength $cells]} {
+      incr short
+      continue
+    }
+    set names [lmap inst $cells {$inst getName}]
+    set present [lmap inst $cells {[$inst getMaster] getName}]
+    foreach mix [mix_all $present] {
+      mix_apply $cells $mix
+      puts $table [list $name $names $present $mix [port_slack $name max] [port_slack $name min]]
+      incr changed
+    }
+    mix_apply $cells $present
+  }
+  close $table
+} elseif {$pass eq "mix_hold"} {
+  # Hold of each mix at the fast corner alone. A mix may leave no port under
+  # the hold floor; of the others the one with the largest margin over both
+  # aims (setup at SS, hold at FF) is kept, then the one with the fewest
+  # changed cells, then the fewest SLVT cells. A port changes only where the
+  # kept mix beats its present cells by 0.1 ps.
+  set mixes {}
+  set mix_names {}
+  set mix_present {}
+  set table [open $swap_list r]
+  while {[gets $table line] >= 0} {
+    if {[llength $line] != 6} {
+      port_vt_fail "a line of $swap_list does not read as a mix: $line"
+    }
+    lassign $line name names present mix slack slow_hold
+    dict set mix_names $name $names
+    dict set mix_present $name $present
+    dict lappend mixes $name [list $mix $slack $slow_hold]
+  }
+  close $table
+  set choices [open $::env(PORT_VT_MIX_CHOICES) w]
+  dict for {name rows} $mixes {
+    incr ports
+    set cells {}
+    foreach inst_name [dict get $mix_names $name] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        port_vt_fail "the chain cell $inst_name of $name is gone"
+      }
+      lappend cells $inst
+    }
+    set present [dict get $mix_present $name]
+    if {[lmap inst $cells {[$inst getMaster] getName}] ne $present} {
+      port_vt_fail "the cells of $name are not those that the setup session timed"
+    }
+    set best {}
+    set now {}
+    foreach row $rows {
+      lassign $row mix setup slow_hold
+      mix_apply $cells $mix
+      set hold [port_slack $name min]
+      set margin [expr {min($setup - $limit, $hold - $mix_hold_ps)}]
+      set moved 0
+      set slvt 0
+      foreach from $present to $mix {
+        if {$from ne $to} { incr moved }
+        if {[string match *_SL $to]} { incr slvt }
+      }
+      set key [list [expr {-round($margin * 20)}] $moved $slvt]
+      if {$mix eq $present} {
+        set now [list $margin $setup $hold]
+      }
+      # Hold at both corners stays over the floor
+      if {$hold < $hold_floor || $slow_hold < $hold_floor} {
+        continue
+      }
+      if {![llength $best] || [mix_before $key [lindex $best 0]]} {
+        set best [list $key $mix $margin $setup $hold]
+      }
+    }
+    mix_apply $cells $present
+    if {![llength $now]} {
+      port_vt_fail "the table of $name lacks its present cells"
+    }
+    incr tight
+    lassign $now now_margin now_setup now_hold
+    if {[llength $best] && [lindex $best 2] > $now_margin + 0.1} {
+      lassign $best - mix margin setup hold
+      mix_apply $cells $mix
+      foreach inst $cells from $present to $mix {
+        if {$from ne $to} { incr changed }
+      }
+    } else {
+      set mix $present
+      lassign $now margin setup hold
+    }
+    if {$setup < $limit || $hold < $mix_hold_ps} {
+      incr short
+    }
+    puts $choices [format "%s setup %.2f hold %.2f (was %.2f, %.2f) %s" $name $setup $hold \
+      $now_setup $now_hold [join [lmap inst $cells to $mix {format "%s=%s" [$inst getName] $to}]]]
+    # The kept mix is timed again at this corner: the swaps of the other
+    # ports touch no cell of this path
+    if {abs([port_slack $name min] - $hold) > 0.01} {
+      port_vt_fail "the hold of $name moved after its mix was kept"
+    }
+  }
+  close $choices
 } else {
   # Take back the swaps of each port short of hold, the last one first,
   # until the port has the hold limit
@@ -185,12 +393,15 @@ if {$pass eq "setup"} {
     }
   }
 }
-if {$ports == 0 && $pass eq "setup"} {
+if {$ports == 0 && $pass in {setup mix_setup}} {
   port_vt_fail "no input port matches $port_patterns"
 }
 
-# The wires stay as routed, since each cell keeps its footprint and pins
-write_db $out_odb
+# The wires stay as routed, since each cell keeps its footprint and pins.
+# The mix's setup session changes nothing and writes no database.
+if {$pass ne "mix_setup"} {
+  write_db $out_odb
+}
 if {[info exists ::env(PORT_VT_COPY)]} {
   foreach {from to} $::env(PORT_VT_COPY) {
     file copy -force [port_vt_file $from] $to
@@ -206,5 +417,5 @@ puts $out "tight_ports: $tight"
 puts $out "changed: $changed"
 puts $out "still_short: $short"
 close $out
-set verb [dict get {setup "swapped to SLVT" hold "taken back"} $pass]
+set verb [dict get {setup "swapped to SLVT" hold "taken back" mix_setup "mixes timed" mix_hold "cells changed"} $pass]
 puts "port Vt: $pass pass, $tight of $ports ports under $limit ps at the $vt_corner corner, $changed cells $verb, $short still short"

@@ -573,6 +573,12 @@ at SS, hold at FF, both modes), ``make check-flat-timing`` and
      - +2.4 / +0.7
      - -1.20 (2 ends)
      - 7.46%, 15.8%
+   * - g1200-eco-14
+     - after the swaps, a mix of RVT, LVT and SLVT over the chain of each
+       port short of 8 ps at SS (24 cells on 7 ports)
+     - +2.4 / +0.7
+     - pass, +2.59
+     - 7.46%, 15.8%
 
 g1200-eco-13 is commit b85ab9d. The ECO's session of both corners counts
 the port budgets from the register that suits both corners best, not from
@@ -602,7 +608,65 @@ midway between early and late arrival, is 824.9 ps; flat timing's reference
 mean's register differ by 3.3 ps before any difference of extraction. Sign-off's hold at FF leaves no room to swap
 another delay cell on these two paths (g1200-eco-11). A fix has to change
 the column-7 capture registers' clock arrival across the corners, or the
-delay composition of those two paths, and is not done.
+delay composition of those two paths.
+
+Vt mixes on the port chains (g1200-eco-14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The swaps move one cell's whole delay between the corners: on
+``feat_data[484]`` the swap of its HB3xp67 took 31 ps off setup at SS and
+12 ps off hold at FF, so the hold pass had to take it back. Timed in the
+flow's extraction at each corner alone, the chain of that port
+(``input444`` HB2xp67, then ``hold27052`` HB3xp67 SLVT, ``hold27053``
+HB3xp67, ``hold27054`` HB2xp67 and ``hold34078`` BUFx2 SLVT) had 2.84 ps of
+setup at SS and 13.68 ps of hold at FF. The cells' delays do not scale
+alike between the corners: the kit's tables give an RVT HB3xp67 1.93 times
+its FF delay at SS and an SLVT one 1.67 times, and the first cell of a
+chain, which drives the wire from the pin, gains most from SLVT at SS. A mix
+of thresholds over the chain can therefore move setup and hold apart as well
+as trade them.
+
+Two passes of ``grade/port_vt.tcl`` now follow the swaps (``grade-eco-top``
+in ``grade/grade.mk``). At the slow corner alone, every port still short of
+8 ps of setup has each choice of RVT, LVT and SLVT over up to six cells of
+its chain timed (3 to 243 mixes a port, 1,704 in all, 2 s), with setup and
+hold at SS, into a table. At the fast corner alone each mix's hold is timed;
+a mix that leaves hold under 6 ps at either corner is dropped, and of the
+rest the one with the largest margin over both aims, 8 ps of setup at SS and
+8 ps of hold at FF, is kept (then the fewest changed cells, then the fewest
+SLVT cells). Every cell keeps its footprint and pins, so no wire changes.
+On the top as built for a24dbc5 (the stages up to the swaps
+unchanged), the passes chose (flow's extraction,
+``port_vt_mix_choices.txt``):
+
+.. code-block:: text
+
+   port            setup at SS      hold at FF      cells changed
+   feat_data[484]   2.84 -> 11.95   13.68 -> 11.16   4
+   feat_data[485]   4.45 -> 11.27   13.03 -> 11.16   3
+   feat_data[486]   3.54 -> 12.37   13.45 -> 10.98   4
+   feat_data[489]   4.96 -> 11.36   13.17 -> 11.30   3
+   feat_data[490]   4.53 -> 11.56   13.50 -> 11.54   3
+   feat_data[491]   4.67 -> 11.53   13.59 -> 11.67   3
+   feat_data[455]   6.67 -> 12.16   13.50 -> 12.17   4
+   corr_ready       6.63 (one cell, no better mix)
+
+On ``feat_data[484]`` the kept mix makes the first cell and
+``hold27054`` SLVT, ``hold27052`` RVT and the last buffer LVT: the sum of
+setup and hold rose from 16.5 to 23.1 ps. Judged as before (trial
+g1200-eco-14, sign-off's checks parasitics, electrical, slack, corners and
+clocks run with ``--only`` into a folder of its own):
+
+* ``make check-flat-timing`` passes in both modes at both corners: setup
+  +2.59 ps at SS (``corr_ready``, whose chain is one SLVT buffer), the
+  column 7 feature inputs +7.2 ps and more, hold +9.13 ps at FF inside the
+  slices;
+* sign-off's slack check passes, setup +2.38 ps at SS on ``feat_data[336]``
+  into column 5 and hold +0.72 ps at FF, both unchanged; the column 7
+  feature inputs now have +19.0 to +20.9 ps of setup at SS and +5.6 to
+  +7.4 ps of hold at FF (before: +11.6 to +13.7 and +7.7 to +8.7);
+* ``make check-targets`` passes: hold buffers 7.46% of the cell area, SLVT
+  6,739 of 42,740 cells (15.8%).
 
 The closing ECO of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
