@@ -148,7 +148,7 @@ PLACE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2
 
 .PHONY: checks check-flow-logs check-floorplan check-targets check-reset check-scan equiv-slice \
 	early-slice-placed check-cases case-flow-logs case-floorplan case-scan case-reset case-targets case-equiv ci \
-	prove-fill-pair case-fill-pair \
+	prove-fill-pair case-fill-pair case-fill-pair-level2 \
 	check-flat-timing case-flat-timing
 
 checks: check-reset check-flow-logs check-floorplan check-scan equiv-slice
@@ -314,7 +314,7 @@ case-scan: $(CELL_MODELS)
 # $(call edited_rtl,CASE,FILE): FILE with tests/cases/CASE.sed applied, in CASE_DIR/CASE
 define edited_rtl
 	@rm -rf $(CASE_DIR)/$(1); mkdir -p $(CASE_DIR)/$(1)
-	sed -f tests/cases/$(1).sed $(2) > $(CASE_DIR)/$(1)/$(notdir $(2))
+	sed -f tests/cases/$(or $(3),$(1)).sed $(2) > $(CASE_DIR)/$(1)/$(notdir $(2))
 	@if cmp -s $(2) $(CASE_DIR)/$(1)/$(notdir $(2)); then \
 	  echo "CASE FAIL: $(1) no longer changes the RTL"; exit 1; fi
 endef
@@ -342,7 +342,9 @@ FILL_PAIR_DIR ?= $(FORMAL_DIR)/fill_pair
 prove-fill-pair:
 	@rm -rf $(FILL_PAIR_DIR); mkdir -p $(FILL_PAIR_DIR)
 	sed -e 's|@MODEL@|$(abspath tests/formal/clock_gate_model.sv)|' -e 's|@GATE@|$(abspath rtl/cle_clock_gate.sv)|' \
-		-e 's|@FILL@|$(abspath $(FILL_PAIR_RTL))|' tests/formal/fill_pair.sby.in > $(FILL_PAIR_DIR)/fill_pair.sby
+		-e 's|@FILL@|$(abspath $(FILL_PAIR_RTL))|' \
+		-e 's|@REMOVE@|$(if $(FILL_PAIR_REMOVE),chformal -assert -remove a:src=*cle_fill.sv:$(FILL_PAIR_REMOVE).*)|' \
+		tests/formal/fill_pair.sby.in > $(FILL_PAIR_DIR)/fill_pair.sby
 	sby -f -d $(FILL_PAIR_DIR)/run $(FILL_PAIR_DIR)/fill_pair.sby 2>&1 | tee $(FILL_PAIR_DIR)/proof.log
 	@grep -q 'DONE (PASS, rc=0)' $(FILL_PAIR_DIR)/proof.log && echo "FILL PAIR PROOF PASS"
 
@@ -354,6 +356,18 @@ case-fill-pair:
 	$(call edited_rtl,fill_pair_beat_wait,rtl/cle_fill.sv)
 	$(call expect_failure,fill_pair_beat_wait,$(CASE_MAKE) prove-fill-pair FILL_PAIR_DIR=$(CASE_DIR)/fill_pair_beat_wait/proof \
 		FILL_PAIR_RTL=$(CASE_DIR)/fill_pair_beat_wait/cle_fill.sv,Assert failed in cle_fill: cle_fill.sv:$(FILL_PAIR_LINE)\.)
+
+# The same edit must also fail the level 2 assertion where the proof holds no
+# other. The edit breaks the pair assertion of every level as well (the one of
+# the generate loop), and the proof engine reports whichever it reaches first:
+# on this machine that one, which is why case-fill-pair fails here
+# (signoff/pending). This case takes the loop's assertion out of the proof.
+FILL_PAIR_LOOP_LINE = $(shell grep -nF 'assert property (@(posedge clk) !(checks_on && produced_odd && pair_valid[level]) || grant[level])' rtl/cle_fill.sv | cut -d: -f1)
+case-fill-pair-level2:
+	@test -n "$(FILL_PAIR_LOOP_LINE)" || { echo "CASE FAIL: fill_pair_level2 finds no pair assertion in the generate loop"; exit 1; }
+	$(call edited_rtl,fill_pair_level2,rtl/cle_fill.sv,fill_pair_beat_wait)
+	$(call expect_failure,fill_pair_level2,$(CASE_MAKE) prove-fill-pair FILL_PAIR_DIR=$(CASE_DIR)/fill_pair_level2/proof \
+		FILL_PAIR_RTL=$(CASE_DIR)/fill_pair_level2/cle_fill.sv FILL_PAIR_REMOVE=$(FILL_PAIR_LOOP_LINE),Assert failed in cle_fill: cle_fill.sv:$(FILL_PAIR_LINE)\.)
 
 # $(call bench_case,CASE,FILE,REASON): the whole bench, as the sign-off runs it,
 # on a copy of the project with FILE edited
@@ -580,7 +594,7 @@ SIGNOFF_CHECK_DIR ?= $(SIGNOFF_DIR)/checks
 signoff_scan = check-scan,LEVEL=cle_slice,SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/cle_slice \
 	check-scan,LEVEL=ongole_cle,SCAN_DESIGN=$(call $(1),ongole_cle)/6_final.odb,SLICE_SCAN_DESIGN=$(call $(1),cle_slice)/6_final.odb,SCAN_DIR=$(SIGNOFF_CHECK_DIR)/scan/$(2)/ongole_cle
 SIGNOFF_A0_CHECKS = $(call signoff_scan,FLOW_RESULTS,A0) check-flat-timing
-SIGNOFF_A0_CASES = check-reset case-reset prove-fill-pair case-fill-pair case-mutants,-j3,SIGNOFF_CORES=4 \
+SIGNOFF_A0_CASES = check-reset case-reset prove-fill-pair case-fill-pair case-fill-pair-level2 case-mutants,-j3,SIGNOFF_CORES=4 \
 	check-targets,LEVEL=cle_slice check-targets,LEVEL=ongole_cle
 SIGNOFF_B0_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call HANDOFF_B0_RESULTS,cle_slice) \
 	FLAT_TOP_RESULTS=$(call HANDOFF_B0_RESULTS,ongole_cle) FLAT_SDC=$(call HANDOFF_B0_SDC,ongole_cle) \
