@@ -16,7 +16,7 @@ same databases. B0 results come from the trial and ECO stages recorded in
 repeated the sign-off runs and the project's checks on the released design,
 with 12 testbench runs, and all passed. DR-23 to DR-26 concern the released
 repository, and their states come from that run. DR-27 concerns release
-1.0.1, and its state comes from the make signoff run of 98ab6a5. G-1 to G-9
+1.0.1, and its state comes from the make signoff run of 98ab6a5. G-1 to G-10
 concern the 1.2 GHz speed grade; their states come from the grade's trials
 and sign-off runs recorded in ``runs/g1200.rst``.
 
@@ -413,11 +413,16 @@ and sign-off runs recorded in ``runs/g1200.rst``.
      - ``grade/port_vt.tcl`` times each corner alone: before the ECO it
        swaps delay cells until every port has 15 ps of setup at SS, after
        it until 8 ps, and takes a swap back where hold at FF falls under
-       6 ps. The ECO keeps 20 ps of setup in its own view.
+       6 ps. The ECO keeps 20 ps of setup in its own view. Then each port
+       still short of 8 ps gets the mix of RVT, LVT and SLVT over its chain
+       with the largest margin over 8 ps of setup at SS and 8 ps of hold at
+       FF.
      - Sign-off slack, ``make check-flat-timing`` and ``make check-targets``
-       on each trial (``runs/g1200.rst``, g1200-eco-4 to -13)
-     - open: sign-off passes; flat timing misses setup by 1.2 and 0.5 ps on
-       two feature inputs of column 7, counting from a register 4 ps later
+       on each trial (``runs/g1200.rst``, g1200-eco-4 to -14)
+     - closed in trial g1200-eco-14 (091a898): flat timing passes with
+       setup +2.59 ps at SS (it missed by 1.20 ps on two feature inputs of
+       column 7 in g1200-eco-13); sign-off's slack check passes with setup
+       +2.4 ps and hold +0.7 ps
    * - G-9
      - The grade's routed slice has no repair of transition after routing.
        One net, a full adder's SN output into an INVx4, reached 120.5 ps
@@ -429,6 +434,22 @@ and sign-off runs recorded in ``runs/g1200.rst``.
        slice's views.
      - The electrical check of the slice's sign-off run
      - closed in cle_slice_1200.3: no pin over 120 ps
+   * - G-10
+     - ``make case-fill-pair`` expects the proof of the fill unit, edited so
+       that level 2 pairs also wait for a cycle without a beat, to fail at
+       the level 2 assertion. The edit also breaks the pair assertion of the
+       generate loop (``cle_fill.sv`` line 212), and this machine's proof
+       engine reports that one first (make signoff of b85ab9d and a rerun),
+       while 1.0.1's run reported the level 2 one. The case cannot tell
+       whether the level 2 assertion alone catches the edit.
+     - minor
+     - ``make case-fill-pair-level2`` proves the same edit with the loop's
+       assertion taken out of the proof and expects the level 2 assertion
+       to fail. ``case-fill-pair`` stays as it is.
+     - Both cases in make signoff
+     - open: ``case-fill-pair`` fails on this machine and is a listed miss
+       in ``signoff/pending``; ``case-fill-pair-level2`` passed alone on
+       69e8974 (the level 2 assertion failed after 3.5 minutes)
 
 Limits of the tests
 -------------------

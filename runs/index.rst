@@ -413,6 +413,16 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 5,977
+   * - g1200-eco-14
+     - grade top with threshold mixes on its port chains (091a898); sign-off
+       checks parasitics, electrical, slack, corners and clocks only
+     - sign-off, SIGNOFF PARTIAL (5 of 5 checks pass); flat timing pass
+     - +2.4 (flat +2.6)
+     - 0
+     - +0.7
+     - 0
+     - not run
+     - 5,977
    * - cle_slice.9, ongole_cle.6
      - A0 (make signoff of b85ab9d)
      - sign-off, SIGNOFF PASS
