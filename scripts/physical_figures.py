@@ -86,7 +86,16 @@ def check_pairing(top_report, top_run, slice_run):
     text = check_item(top_report, top_run, "levels", BLOCK)
     match = re.match(r"(\S+/report\.json) says PASS$", text)
     require(match, f"{top_run}/report.json: levels item {BLOCK} could not be read: {text}")
-    named = Path(match.group(1)).resolve()
+    named = Path(match.group(1))
+    if not named.is_absolute():
+        # The path counts from the project root where the top was signed
+        # off, which holds the top's run folder at the same depth as the
+        # slice's: build/signoff/NAME in both, or wherever --out put them
+        top = Path(top_run).resolve()
+        depth = len(named.parent.parent.parts)
+        require(depth < len(top.parents), f"{top_run}/report.json: levels item {BLOCK} names {named}, above its project")
+        named = top.parents[depth] / named
+    named = named.resolve()
     given = (Path(slice_run) / "report.json").resolve()
     require(named == given, f"{top_run} was signed off on {named}, not on {given}")
 
