@@ -1,14 +1,14 @@
 .. Written by make grade-note from grade/g1200_note.py. Do not edit it by hand, edit the
    script or its inputs and run make grade-note again. Inputs (SHA-256, first 12 digits):
 
-   a163ddffff02  build/signoff-runs/cle_slice.9/report.json
+   5485fd4efbcd  build/signoff-runs/cle_slice.10/report.json
    928ffb2cc5ee  build/flow/cle_slice/results/asap7/cle_slice/base/6_final.v
-   1fda053407b7  build/signoff-runs/cle_slice_1200.3/report.json
+   471165a3a9a0  build/signoff-runs/cle_slice_1200.4/report.json
    d46d925d8608  build/flow/cle_slice/results/asap7/cle_slice/g1200e/6_final.v
-   9547a29aa74a  build/signoff-runs/ongole_cle.6/report.json
+   603fcbebd65a  build/signoff-runs/ongole_cle.7/report.json
    2e4101b5596d  build/flow/ongole_cle/results/asap7/ongole_cle/base/6_final.v
-   303c13ab970a  build/signoff-runs/ongole_cle_1200.3/report.json
-   5dc92bf30434  build/flow/ongole_cle/results/asap7/ongole_cle/g1200e/6_final.v
+   082e3b5a535d  build/signoff-runs/ongole_cle_1200.4/report.json
+   12b8f857dbed  build/flow/ongole_cle/results/asap7/ongole_cle/g1200e/6_final.v
 
 .. g1200-note runs begins
 
@@ -21,19 +21,19 @@
      - Verdict
    * - ``cle_slice``
      - A0
-     - cle_slice.9
+     - cle_slice.10
      - PASS
    * - ``cle_slice``
      - 1.2 GHz grade
-     - cle_slice_1200.3
+     - cle_slice_1200.4
      - PASS
    * - ``ongole_cle``
      - A0
-     - ongole_cle.6
+     - ongole_cle.7
      - PASS
    * - ``ongole_cle``
      - 1.2 GHz grade
-     - ongole_cle_1200.3
+     - ongole_cle_1200.4
      - PASS
 
 .. g1200-note runs ends
@@ -259,16 +259,16 @@
      - Change
    * - RVT cells
      - 28,799 (72.0%)
-     - 29,725 (69.5%)
-     - +926 (share -2.4 points)
+     - 29,718 (69.5%)
+     - +919 (share -2.4 points)
    * - LVT cells
      - 11,221 (28.0%)
-     - 6,270 (14.7%)
-     - -4,951 (share -13.4 points)
+     - 6,283 (14.7%)
+     - -4,938 (share -13.3 points)
    * - SLVT cells
      - 0 (0.0%)
-     - 6,745 (15.8%)
-     - +6,745 (share +15.8 points)
+     - 6,739 (15.8%)
+     - +6,739 (share +15.8 points)
    * - Logic cells
      - 40,020
      - 42,740
@@ -427,8 +427,8 @@
      - +49.09 (+10.4%)
    * - Leakage power (µW)
      - 21.2
-     - 98.7
-     - +77.5 (+365.7%)
+     - 98.6
+     - +77.4 (+365.2%)
    * - IR drop (mV)
      - 8.13
      - 8.97

@@ -350,7 +350,9 @@ registers, from which the port budgets count, lies 25 to 27 ps earlier than
 A0's (842.2 against 869.0 ps at SS), and the slices' registers lie later, so
 the grade's spread from min to max is its own. The port budgets in
 nanoseconds are A0's. The table is written by ``make grade-physical-figures``
-from sign-off runs ongole_cle_1200.3 and cle_slice_1200.3.
+from sign-off runs ongole_cle_1200.4 and cle_slice_1200.4 of the make signoff
+run of 69e8974; its figures equal those from ongole_cle_1200.3 and
+cle_slice_1200.3.
 
 .. include:: physical_figures_1200.rst
    :start-after: .. figures: insertion-delay
