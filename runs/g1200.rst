@@ -729,3 +729,16 @@ the two feature inputs above (setup -1.20 ps, hold +22.4 ps at SS; +9.13 ps
 of hold at FF, +186 ps of setup at FF, and both corners of shift mode
 pass). The grade is therefore not signed off: its flat timing and the
 fill-pair case stand in ``signoff/pending``.
+
+Make signoff of 69e8974
+-----------------------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` from a fresh clone of 69e8974
+rebuilt the grade with the threshold mixes (the routed top's DEF
+byte-identical to g1200-eco-14's) and passed all 25 steps
+(``runs/make_signoff.rst``). The grade's runs cle_slice_1200.4 and
+ongole_cle_1200.4 ended in SIGNOFF PASS with the figures of
+cle_slice_1200.3 and ongole_cle_1200.3 (the top's power 536.983 against
+536.984 mW), and the grade's flat timing, scan and targets checks passed:
+flat setup +2.59 ps at SS, hold +9.13 ps at FF, hold buffers 7.46% and SLVT
+15.8% at the top.

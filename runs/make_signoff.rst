@@ -4,6 +4,117 @@ Runs of make signoff
 Each section records one ``make signoff`` run of a release or a release
 candidate, the newest first.
 
+Release 1.1: make signoff of 69e8974
+------------------------------------
+
+This is the run that signs release 1.1 off. ``make signoff
+SIGNOFF_RUN_ARGS=--record`` ran from a fresh clone of commit 69e8974, with
+``build/`` linked to a new, empty folder. It rebuilt A0, the 1.2 GHz grade
+and B0 from RTL to GDS with the flow's fixed 8 threads and the ECO's 4
+(10 min 9 s), then ran its two lanes side by side, the tops' lane on 7
+sign-off threads and the other on 8, each top's run waiting for its
+slice's. It started at 03:48:37 on 24 December 2026 and ended at 07:23:34,
+3 h 35 min in all, of which the lanes took 12,288 s. Besides it, the
+machine ran a few single-threaded proofs of the fill unit and two timing
+sessions of up to 3 threads in the last hour of the lanes.
+
+It ended with ``signoff: 25 passed, 0 failed``. All six sign-off runs ended
+in SIGNOFF PASS: cle_slice.10, ongole_cle.7, cle_slice_b0.5 and
+ongole_cle_b0.5 wrote figures equal to ``runs/signoff.csv``, so A0 and B0
+stand exactly as released in 1.0.1, and the grade's runs cle_slice_1200.4
+and ongole_cle_1200.4 wrote figures equal to those of cle_slice_1200.3 and
+ongole_cle_1200.3 except the top's power (536.983 against 536.984 mW). The
+grade's routed top is byte-identical (DEF) to the one judged in trial
+g1200-eco-14 (``runs/g1200.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Result
+     - Wall time
+   * - ``make check-scan``, slice and top (A0)
+     - tops
+     - pass
+     - 2 s and 7 s
+   * - ``make check-flat-timing`` (A0)
+     - tops
+     - pass, 4 sessions
+     - 59 s
+   * - ``signoff run signoff/cle_slice.toml`` (cle_slice.10)
+     - others
+     - SIGNOFF PASS, 28 checks
+     - 1,553 s
+   * - ``signoff run signoff/ongole_cle.toml`` (ongole_cle.7), after the
+       slice's run
+     - tops
+     - SIGNOFF PASS, 29 checks
+     - 5,504 s
+   * - ``signoff run signoff/cle_slice_b0.toml`` (cle_slice_b0.5)
+     - others
+     - SIGNOFF PASS, 29 checks
+     - 1,679 s
+   * - ``signoff run signoff/ongole_cle_b0.toml`` (ongole_cle_b0.5)
+     - tops
+     - SIGNOFF PASS, 30 checks
+     - 5,172 s
+   * - ``make check-flat-timing`` and ``make check-scan`` (B0)
+     - tops
+     - pass
+     - 38 s, 1 s and 4 s
+   * - ``signoff run signoff/cle_slice_1200.toml`` (cle_slice_1200.4)
+     - others
+     - SIGNOFF PASS, 29 checks
+     - 1,604 s
+   * - ``signoff run signoff/ongole_cle_1200.toml`` (ongole_cle_1200.4),
+       after the slice's run
+     - others
+     - SIGNOFF PASS, 30 checks
+     - 5,001 s
+   * - ``make check-reset``, ``case-reset``, ``prove-fill-pair``
+     - others
+     - pass
+     - 1 s, 4 s, 1 s
+   * - ``make case-fill-pair``
+     - others
+     - pass: the proof failed at the level 2 assertion (step 226)
+     - 132 s
+   * - ``make case-fill-pair-level2``
+     - others
+     - pass: the proof failed at the level 2 assertion
+     - 96 s
+   * - ``make -j3 case-mutants SIGNOFF_CORES=4``
+     - others
+     - 3 cases, each failing as expected
+     - 269 s
+   * - ``make check-targets``, slice and top (A0; grade)
+     - others
+     - pass
+     - 0 to 1 s each
+   * - ``make check-flat-timing`` (grade)
+     - others
+     - pass: setup +2.59 ps at SS, hold +9.13 ps at FF
+     - 46 s
+   * - ``make check-scan``, slice and top (grade)
+     - others
+     - pass
+     - 1 s and 4 s
+
+``case-fill-pair`` passed in this run, but its result is not stable on this
+machine. Its proof looks for any counterexample to all of the fill unit's
+assertions, and the edit breaks two of them; which one the engine reports
+varies from run to run of the same input. Of six runs on this machine it
+reported the level 2 assertion that the case names three times (this run
+and two of three reruns of 69e8974 in the session's checkout) and the
+generate loop's pair assertion (``cle_fill.sv`` line 212) three times (the
+make signoff run of b85ab9d, its rerun, and one rerun of 69e8974).
+``case-fill-pair-level2`` proves the same edit with the loop's assertion
+taken out and reported the level 2 assertion in all five of its runs (this
+one, one alone before it and three reruns); on the unedited unit the same
+proof passes, so that case fails on a unit that the edit does not reach
+(``doc/design_review.rst``, G-10).
+
 Release 1.1 candidate: make signoff of b85ab9d
 ----------------------------------------------
 

@@ -70,7 +70,7 @@ ongole_cle_1200,hold_slack_ns,0.000724
 ongole_cle_1200,max_delays_ns,13.333
 ongole_cle_1200,multicycles,3
 ongole_cle_1200,period_ns,0.833
-ongole_cle_1200,power_mw,536.984
+ongole_cle_1200,power_mw,536.983
 ongole_cle_1200,setup_slack_ns,0.002384
 ongole_cle_1200,synth_cells,22222
 ongole_cle_1200,timed_endpoints,31248
