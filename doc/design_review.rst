@@ -18,7 +18,10 @@ with 12 testbench runs, and all passed. DR-23 to DR-26 concern the released
 repository, and their states come from that run. DR-27 concerns release
 1.0.1, and its state comes from the make signoff run of 98ab6a5. G-1 to G-10
 concern the 1.2 GHz speed grade; their states come from the grade's trials
-and sign-off runs recorded in ``runs/g1200.rst``.
+and sign-off runs recorded in ``runs/g1200.rst``, and the make signoff run of
+69e8974, which signs release 1.1 off, repeated every grade run and check
+that they name with the same figures (cle_slice_1200.4 and
+ongole_cle_1200.4 for cle_slice_1200.3 and ongole_cle_1200.3).
 
 .. list-table::
    :header-rows: 1
@@ -419,10 +422,10 @@ and sign-off runs recorded in ``runs/g1200.rst``.
        FF.
      - Sign-off slack, ``make check-flat-timing`` and ``make check-targets``
        on each trial (``runs/g1200.rst``, g1200-eco-4 to -14)
-     - closed in trial g1200-eco-14 (091a898): flat timing passes with
-       setup +2.59 ps at SS (it missed by 1.20 ps on two feature inputs of
-       column 7 in g1200-eco-13); sign-off's slack check passes with setup
-       +2.4 ps and hold +0.7 ps
+     - closed in trial g1200-eco-14 (091a898) and in make signoff of
+       69e8974: flat timing passes with setup +2.59 ps at SS (it missed by
+       1.20 ps on two feature inputs of column 7 in g1200-eco-13);
+       ongole_cle_1200.4 passes with setup +2.4 ps and hold +0.7 ps
    * - G-9
      - The grade's routed slice has no repair of transition after routing.
        One net, a full adder's SN output into an INVx4, reached 120.5 ps
@@ -447,9 +450,12 @@ and sign-off runs recorded in ``runs/g1200.rst``.
        assertion taken out of the proof and expects the level 2 assertion
        to fail. ``case-fill-pair`` stays as it is.
      - Both cases in make signoff
-     - open: ``case-fill-pair`` fails on this machine and is a listed miss
-       in ``signoff/pending``; ``case-fill-pair-level2`` passed alone on
-       69e8974 (the level 2 assertion failed after 3.5 minutes)
+     - open as a limit: ``case-fill-pair`` passed in make signoff of
+       69e8974 but reports either assertion from run to run (three of six
+       runs on this machine the level 2 one, three the line 212 one);
+       ``case-fill-pair-level2`` reported the level 2 assertion in all five
+       of its runs, make signoff of 69e8974 among them, and its proof
+       passes on the unedited unit
 
 Limits of the tests
 -------------------

@@ -18,10 +18,11 @@ runs below. Do not edit them by hand.
    :start-after: .. g1200-note runs begins
    :end-before: .. g1200-note runs ends
 
-Both grade runs, cle_slice_1200.3 and ongole_cle_1200.3, end in SIGNOFF
-PASS. The grade is not signed off, because the project's flat timing of the
-top misses setup by 1.20 ps at SS on two feature inputs, which sign-off
-passes (``signoff/pending``, ``runs/g1200.rst``).
+Both grade runs, cle_slice_1200.4 and ongole_cle_1200.4 of the make signoff
+run of 69e8974, end in SIGNOFF PASS, and the project's checks of the grade
+(flat timing of the top with its eight slices, scan shift and the targets)
+pass in the same run. The grade is signed off in release 1.1
+(``runs/make_signoff.rst``).
 
 RTL and cycles
 --------------
@@ -50,19 +51,26 @@ The slice closes in the flow, and a closing ECO on its routed database
 adds one buffer for a net that sign-off found 0.5 ps over the 120 ps
 transition limit.
 
-The top closes in four steps. The routed repair keeps 20 ps of setup and
+The top closes in five steps. The routed repair keeps 20 ps of setup and
 4 ps of hold in hand. The input ports' delay cells are then swapped for SLVT
 cells of the same footprint, 821 of them, until every port has 15 ps of
 setup at SS timed alone. A closing ECO on the routed database pads hold to
 2 ps with SLVT buffers and keeps 20 ps of setup in its own view, adding 239
-cells and resizing 26, with no cell moved and the tree untouched. Last, the
+cells and resizing 26, with no cell moved and the tree untouched. Then the
 ports still short of 8 ps at SS get one more swap, which is taken back where
-hold at FF falls under 6 ps (one of eight swaps stays). An input delay gets
-no common-path credit, so each port path at the top pays the derate on both
-clock paths, and the window between setup at SS and hold at FF is a few
-picoseconds wide on the feature inputs of column 7. An SLVT delay cell slows
-less from FF to SS than an RVT one, so it buys hold at FF for less setup at
-SS (``runs/g1200.rst``).
+hold at FF falls under 6 ps (one of eight swaps stays). Last, each port
+still short of 8 ps gets the mix of RVT, LVT and SLVT over its chain of
+delay cells with the largest margin over 8 ps of setup at SS and 8 ps of
+hold at FF, each timed at its corner alone: 24 cells on seven ports change
+threshold, and the feature inputs of column 7 go from 3 to 5 ps of setup at
+SS to 11 to 12 ps, keeping 11 ps of hold at FF in the flow's extraction.
+
+An input delay gets no common-path credit, so each port path at the top
+pays the derate on both clock paths, and the window between setup at SS and
+hold at FF is a few picoseconds wide on the feature inputs of column 7. An
+SLVT delay cell slows less from FF to SS than an RVT one, so it buys hold at
+FF for less setup at SS, and a chain's first cell, which drives the wire
+from the pin, gains most from SLVT at SS (``runs/g1200.rst``).
 
 .. include:: g1200_changes_list.rst
    :start-after: .. g1200-note timing begins
