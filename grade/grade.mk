@@ -259,8 +259,8 @@ grade-eco-views-top: grade-eco-top
 
 grade-eco-sdc-top: B0_VARIANT = $(GRADE_ECO)
 grade-eco-sdc-top: grade-eco-top
-	$(call b0_stage,ongole_cle,$(GRADE)_sdc_func,$(TOP_STAMPS)/b0_$(GRADE)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,func) SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)",ongole_cle_func.sdc)
-	$(call b0_stage,ongole_cle,$(GRADE)_sdc_shift,$(TOP_STAMPS)/b0_$(GRADE)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,shift) SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE) "ASAP7_USE_VT=$(GRADE_TOP_VT)",ongole_cle_shift.sdc)
+	$(call b0_stage,ongole_cle,$(GRADE)_sdc_func,$(TOP_STAMPS)/b0_$(GRADE)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,func) SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) "ASAP7_USE_VT=$(GRADE_TOP_VT)",ongole_cle_func.sdc)
+	$(call b0_stage,ongole_cle,$(GRADE)_sdc_shift,$(TOP_STAMPS)/b0_$(GRADE)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,shift) SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) "ASAP7_USE_VT=$(GRADE_TOP_VT)",ongole_cle_shift.sdc)
 
 # Timing of a placed or routed stage of the grade, for reading between runs:
 # make grade-report-stage LEVEL=ongole_cle STAGE=3_place
