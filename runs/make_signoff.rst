@@ -115,6 +115,16 @@ one, one alone before it and three reruns); on the unedited unit the same
 proof passes, so that case fails on a unit that the edit does not reach
 (``doc/design_review.rst``, G-10).
 
+After the run, ``make handoff`` on the clone's build failed for the grade's
+top: its mode constraints named the slice's views of the variant g1200,
+which the clean build no longer writes, and its final SDC was not copied
+into the closing ECO's folder. Commits 0278890 and e0d050f mend both. On
+e0d050f in the same clone, ``make grade-eco-views-top grade-eco-sdc-top``
+ran the grade top's stages from the port swaps' hold pass onward again: the
+routed DEF, netlist and SPEF equal those of 69e8974 byte for byte (the GDS
+differs in the dates it carries), and ``make handoff`` wrote all six levels,
+13 to 15 files each with their manifests.
+
 Release 1.1 candidate: make signoff of b85ab9d
 ----------------------------------------------
 
