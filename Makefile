@@ -349,25 +349,45 @@ prove-fill-pair:
 	@grep -q 'DONE (PASS, rc=0)' $(FILL_PAIR_DIR)/proof.log && echo "FILL PAIR PROOF PASS"
 
 # The proof on a fill unit whose level 2 pairs also wait for a cycle without a
-# beat must fail at the first assertion. Its counterexample is over 200 cycles
-# long and takes minutes to find, so check-cases leaves it out.
+# beat must fail. The edit breaks both the level 2 assertion and the pair
+# assertion of the generate loop. The proof engine works on the properties in
+# turns of a fixed wall-clock time, so which of the two it reports depends on
+# the machine's load, and either one passes the case. A failure at any other
+# assertion, or none, fails it. The counterexample is over 200 cycles long and
+# takes minutes to find, so check-cases leaves it out. FILL_PAIR_EDIT names
+# another edit in tests/cases.
 FILL_PAIR_LINE = $(shell grep -n 'assert (!(g_level\[2\]\.produced_even && pair_valid\[2\]))' rtl/cle_fill.sv | cut -d: -f1)
+FILL_PAIR_LOOP_LINE = $(shell grep -nF 'assert property (@(posedge clk) !(checks_on && produced_odd && pair_valid[level]) || grant[level])' rtl/cle_fill.sv | cut -d: -f1)
+FILL_PAIR_EDIT ?= fill_pair_beat_wait
+FILL_PAIR_CASE = $(CASE_DIR)/fill_pair_beat_wait
+FILL_PAIR_EXPECTED = cle_fill\.sv:($(FILL_PAIR_LINE)|$(FILL_PAIR_LOOP_LINE))\.
 case-fill-pair:
-	$(call edited_rtl,fill_pair_beat_wait,rtl/cle_fill.sv)
-	$(call expect_failure,fill_pair_beat_wait,$(CASE_MAKE) prove-fill-pair FILL_PAIR_DIR=$(CASE_DIR)/fill_pair_beat_wait/proof \
-		FILL_PAIR_RTL=$(CASE_DIR)/fill_pair_beat_wait/cle_fill.sv,Assert failed in cle_fill: cle_fill.sv:$(FILL_PAIR_LINE)\.)
+	@test -n "$(FILL_PAIR_LINE)" -a -n "$(FILL_PAIR_LOOP_LINE)" || { echo "CASE FAIL: fill_pair_beat_wait finds no pair assertion"; exit 1; }
+	$(call edited_rtl,fill_pair_beat_wait,rtl/cle_fill.sv,$(FILL_PAIR_EDIT))
+	@echo "case fill_pair_beat_wait: expecting the proof of $(FILL_PAIR_EDIT) to fail at line $(FILL_PAIR_LINE) or $(FILL_PAIR_LOOP_LINE)"
+	@if $(CASE_MAKE) prove-fill-pair FILL_PAIR_DIR=$(FILL_PAIR_CASE)/proof FILL_PAIR_RTL=$(FILL_PAIR_CASE)/cle_fill.sv \
+	  > $(FILL_PAIR_CASE).log 2>&1; then tail -20 $(FILL_PAIR_CASE).log; \
+	  echo "CASE FAIL: fill_pair_beat_wait passed a bad input"; exit 1; fi
+	@grep -q 'DONE (FAIL, rc=2)' $(FILL_PAIR_CASE).log || { tail -20 $(FILL_PAIR_CASE).log; \
+	  echo "CASE FAIL: fill_pair_beat_wait did not end in a failed assertion"; exit 1; }
+	@if grep 'Assert failed in ' $(FILL_PAIR_CASE).log | grep -vE 'Assert failed in cle_fill: $(FILL_PAIR_EXPECTED)'; then \
+	  echo "CASE FAIL: fill_pair_beat_wait failed at another assertion"; exit 1; fi
+	@grep -E 'Assert failed in cle_fill: $(FILL_PAIR_EXPECTED)' $(FILL_PAIR_CASE).log \
+	  || { echo "CASE FAIL: fill_pair_beat_wait names no failed assertion"; exit 1; }
+	@echo "CASE PASS: fill_pair_beat_wait failed at $$(grep -m1 -oE 'Assert failed in cle_fill: cle_fill\.sv:[0-9]+' $(FILL_PAIR_CASE).log | cut -d' ' -f5)"
 
 # The same edit must also fail the level 2 assertion where the proof holds no
-# other. The edit breaks the pair assertion of every level as well (the one of
-# the generate loop), and the proof engine reports whichever it reaches first:
-# on this machine that one, which is why case-fill-pair fails here
-# (signoff/pending). This case takes the loop's assertion out of the proof.
-FILL_PAIR_LOOP_LINE = $(shell grep -nF 'assert property (@(posedge clk) !(checks_on && produced_odd && pair_valid[level]) || grant[level])' rtl/cle_fill.sv | cut -d: -f1)
+# other. This case takes the loop's assertion out of the proof.
 case-fill-pair-level2:
 	@test -n "$(FILL_PAIR_LOOP_LINE)" || { echo "CASE FAIL: fill_pair_level2 finds no pair assertion in the generate loop"; exit 1; }
 	$(call edited_rtl,fill_pair_level2,rtl/cle_fill.sv,fill_pair_beat_wait)
 	$(call expect_failure,fill_pair_level2,$(CASE_MAKE) prove-fill-pair FILL_PAIR_DIR=$(CASE_DIR)/fill_pair_level2/proof \
 		FILL_PAIR_RTL=$(CASE_DIR)/fill_pair_level2/cle_fill.sv FILL_PAIR_REMOVE=$(FILL_PAIR_LOOP_LINE),Assert failed in cle_fill: cle_fill.sv:$(FILL_PAIR_LINE)\.)
+
+# Both fill pair cases side by side
+.PHONY: case-fill-pairs
+case-fill-pairs:
+	$(MAKE) --no-print-directory -j2 case-fill-pair case-fill-pair-level2
 
 # $(call bench_case,CASE,FILE,REASON): the whole bench, as the sign-off runs it,
 # on a copy of the project with FILE edited
@@ -455,14 +475,14 @@ physical-figures:
 # Continuous integration
 # CI runs the testbench with its mutants and coverage (from RTL freeze on),
 # the synthesis of both levels, the slice placed in a build folder of its
-# own, and the checks on it.
+# own, the checks on it, and the fill pair proof with both of its cases.
 CI_BUILD ?= build/ci
 CI_LOGS = $(CI_BUILD)/logs
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SETTINGS = LEVEL=cle_slice CI_BUILD=$(CI_BUILD) FLOW_BUILD=$(abspath $(CI_BUILD))/flow \
 	CHECK_DIR=$(CI_BUILD)/checks EARLY_OUT=$(CI_BUILD)/signoff
 CI_STEPS = ci-bench ci-bench-1200 check-reset prove-fill-pair synth-slice synth-top place-slice check-flow-logs check-floorplan \
-	check-scan check-cases early-slice-placed early-top equiv-slice
+	check-scan check-cases early-slice-placed early-top equiv-slice case-fill-pairs
 
 .PHONY: ci-bench ci-bench-1200
 ci-bench:
@@ -484,7 +504,7 @@ CI_LANES = bench slice checks
 CI_LANE_bench = ci-bench ci-bench-1200
 CI_LANE_slice = synth-slice place-slice equiv-slice
 CI_LANE_checks = check-reset prove-fill-pair synth-top early-top check-flow-logs check-floorplan check-scan \
-	check-cases early-slice-placed
+	check-cases early-slice-placed case-fill-pairs
 CI_THREADS_bench ?= 11
 CI_THREADS_slice ?= 2
 CI_THREADS_checks ?= 2
