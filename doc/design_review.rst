@@ -21,7 +21,8 @@ concern the 1.2 GHz speed grade; their states come from the grade's trials
 and sign-off runs recorded in ``runs/g1200.rst``, and the make signoff run of
 69e8974, which signs release 1.1 off, repeated every grade run and check
 that they name with the same figures (cle_slice_1200.4 and
-ongole_cle_1200.4 for cle_slice_1200.3 and ongole_cle_1200.3).
+ongole_cle_1200.4 for cle_slice_1200.3 and ongole_cle_1200.3). G-10's state
+comes from runs of both fill pair cases on release 1.1.1's candidate.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,8 @@ ongole_cle_1200.4 for cle_slice_1200.3 and ongole_cle_1200.3).
        of b85ab9d ``case-fill-pair`` failed: the proof of the edited fill
        unit stopped first at the pair assertion of ``cle_fill.sv`` line 212,
        not at the level 2 assertion that the case names, and a rerun gave
-       the same, so the case is a listed miss (``signoff/pending``)
+       the same. G-10 gives the cause, and from release 1.1.1 on the case
+       accepts either of the two assertions
    * - G-1
      - The 1.2 GHz grade has 24 cycles from a query to its first correlation
        and the RTL takes 23. A pipeline stage added for timing would move the
@@ -438,24 +440,35 @@ ongole_cle_1200.4 for cle_slice_1200.3 and ongole_cle_1200.3).
      - The electrical check of the slice's sign-off run
      - closed in cle_slice_1200.3: no pin over 120 ps
    * - G-10
-     - ``make case-fill-pair`` expects the proof of the fill unit, edited so
+     - ``make case-fill-pair`` expected the proof of the fill unit, edited so
        that level 2 pairs also wait for a cycle without a beat, to fail at
-       the level 2 assertion. The edit also breaks the pair assertion of the
-       generate loop (``cle_fill.sv`` line 212), and this machine's proof
-       engine reports that one first (make signoff of b85ab9d and a rerun),
-       while 1.0.1's run reported the level 2 one. The case cannot tell
-       whether the level 2 assertion alone catches the edit.
+       the level 2 assertion (``cle_fill.sv`` line 317). The edit also
+       breaks the pair assertion of the generate loop (line 212), and the
+       proof reported line 212 in three of six runs of the same input, the
+       make signoff run of b85ab9d among them, so the case failed about half
+       the time.
      - minor
-     - ``make case-fill-pair-level2`` proves the same edit with the loop's
-       assertion taken out of the proof and expects the level 2 assertion
-       to fail. ``case-fill-pair`` stays as it is.
-     - Both cases in make signoff
-     - open as a limit: ``case-fill-pair`` passed in make signoff of
-       69e8974 but reports either assertion from run to run (three of six
-       runs on this machine the level 2 one, three the line 212 one);
-       ``case-fill-pair-level2`` reported the level 2 assertion in all five
-       of its runs, make signoff of 69e8974 among them, and its proof
-       passes on the unedited unit
+     - Cause, found in the proof's own files: the model that the proof
+       engine reads (``model/design_aiger.aig``) was byte-identical in every
+       run, whatever the copy's path. The engine (ABC's PDR, with its anytime
+       schedule over several properties) works on one property for a slice
+       of wall-clock time, sets it aside when the slice runs out ("Timing out
+       on output 3 in frame 45") and comes back to it in a later pass. The
+       frame at which a slice runs out follows the machine's load (output 2
+       at frame 63 in one run, 65 in another), so the search takes another
+       path and finds the counterexample of either property first. The case
+       now passes when the proof fails at line 212 or line 317 and at no
+       other assertion. A proof that passes, fails elsewhere, times out or
+       leaves no readable log fails it. ``make case-fill-pair-level2`` keeps
+       proving the same edit with the line 212 assertion taken out, and pins
+       the level 2 assertion alone.
+     - Both cases in make signoff and in CI (``case-fill-pairs``)
+     - closed in release 1.1.1: 10 runs of each case side by side on the
+       release candidate baa2e8a all passed. ``case-fill-pair`` reported
+       line 212 in five and line 317 in five, and ``case-fill-pair-level2``
+       line 317 in all ten. The changed case failed on a comment-only edit
+       (the proof passed) and on an edit that breaks the third assertion
+       alone (line 319)
 
 Limits of the tests
 -------------------
@@ -609,8 +622,11 @@ mutant. The two assertions are proved by ``make prove-fill-pair`` (an open
 model checker, the property-directed reachability of ABC, on
 ``rtl/cle_fill.sv`` alone with free inputs, from any state once the reset has
 held for eight edges, together with the unit's three other assertions), and
-``make case-fill-pair`` shows the proof failing at the first assertion on a
-fill whose level 2 pairs also wait for a cycle without a beat. The
+``make case-fill-pair`` shows the proof failing on a fill whose level 2
+pairs also wait for a cycle without a beat, at the first assertion or at the
+generate loop's pair assertion, which the same edit breaks (G-10).
+``make case-fill-pair-level2`` shows that the first assertion alone catches
+that edit. The
 counterexample there is over 200 cycles long, because a level 2 pixel needs
 four rows of level 0. Level 1 has no such margin: its pair can still wait
 when the next even pixel comes, so the assertions hold for level 2 alone.

@@ -728,7 +728,8 @@ utilization, no SLVT, hold buffers 3.49%; top 15.8% SLVT, hold buffers
 the two feature inputs above (setup -1.20 ps, hold +22.4 ps at SS; +9.13 ps
 of hold at FF, +186 ps of setup at FF, and both corners of shift mode
 pass). The grade is therefore not signed off: its flat timing and the
-fill-pair case stand in ``signoff/pending``.
+fill-pair case stood in the pending list, then kept in
+``signoff/pending`` (from release 1.1.1 on it is ``tb/pending``).
 
 Make signoff of 69e8974
 -----------------------

@@ -221,7 +221,8 @@ transition limit, which the slice's closing ECO of commit a24dbc5 mends
 alone: the edited fill unit breaks both the pair assertion of
 ``cle_fill.sv`` line 212 and the level 2 assertion that the case names, and
 this machine's proof engine reports the first, where 1.0.1's run reported
-the second. Both misses stand in ``signoff/pending``.
+the second. Both misses stood in the pending list, then kept in
+``signoff/pending`` (``tb/pending`` from release 1.1.1 on).
 
 After the run, on commit a24dbc5 in the session's own checkout (whose
 build the same targets had made; the grade's routed DEFs equal the clone's,
