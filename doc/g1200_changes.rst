@@ -10,6 +10,13 @@ configurations are ``signoff/cle_slice_1200.toml`` and
 ``signoff/ongole_cle_1200.toml``, and ``make handoff-grade`` collects its
 views under ``build/handoff/G1200``.
 
+.. image:: images/ongole_cle_1200_routed.png
+   :width: 800
+
+The grade's routed top after its closing ECO, drawn by ``make
+grade-image-top`` from a24dbc5's database. The threshold mixes of 69e8974
+change the threshold of cells only, so the geometry is the same.
+
 The tables in this note are written by ``make grade-note`` into
 ``doc/g1200_changes_list.rst`` from the A0 and grade netlists and the sign-off
 runs below. Do not edit them by hand.

@@ -468,6 +468,33 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 4,795 / 5,977
+   * - cle_slice.11, ongole_cle.8
+     - A0 (make signoff of baa2e8a, release 1.1.1)
+     - sign-off, SIGNOFF PASS
+     - +18.2 / +12.9
+     - 0
+     - +6.9 / +13.4
+     - 0
+     - 0
+     - 4,315 / 5,840
+   * - cle_slice_b0.6, ongole_cle_b0.6
+     - B0 (make signoff of baa2e8a, release 1.1.1)
+     - sign-off, SIGNOFF PASS
+     - +18.7 / +12.9
+     - 0
+     - +6.5 / +9.3
+     - 0
+     - 0
+     - 4,316 / 5,840
+   * - cle_slice_1200.5, ongole_cle_1200.5
+     - 1.2 GHz grade (make signoff of baa2e8a, release 1.1.1)
+     - sign-off, SIGNOFF PASS; flat timing pass
+     - +23.8 / +2.4 (flat +2.6)
+     - 0
+     - +8.9 / +0.7
+     - 0
+     - 0
+     - 4,795 / 5,977
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, g1200.rst for the
 1.2 GHz grade, and make_signoff.rst for the runs that sign the design off.

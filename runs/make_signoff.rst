@@ -4,6 +4,81 @@ Runs of make signoff
 Each section records one ``make signoff`` run of a release or a release
 candidate, the newest first.
 
+Release 1.1.1: make signoff of baa2e8a
+--------------------------------------
+
+This is the run that signs release 1.1.1 off. Its candidate, baa2e8a,
+changes ``case-fill-pair`` so that it passes when the proof of the edited
+fill unit fails at either of the two assertions that the edit breaks, runs
+both fill pair cases in CI, and keeps the pending list at ``tb/pending``. It
+changes no RTL, constraint or layout script. ``make signoff
+SIGNOFF_RUN_ARGS=--record`` ran from a fresh clone of baa2e8a, with
+``build/`` linked to a new, empty folder, and no other work on the machine's
+cores. It rebuilt A0, the 1.2 GHz grade and B0 from RTL to GDS with the
+flow's fixed 8 threads and the ECO's 4 (9 min 54 s), then ran its two lanes
+side by side, the tops' lane on 7 sign-off threads and the other on 8. It
+started at 08:42:50 on 24 December 2026 and ended at 12:01:09, 3 h 18 min in all,
+of which the lanes took 11,306 s.
+
+It ended with ``signoff: 25 passed, 0 failed``. All six sign-off runs ended
+in SIGNOFF PASS with 34 checks each (signoff 1.6d): cle_slice.11,
+ongole_cle.8, cle_slice_b0.6, ongole_cle_b0.6, cle_slice_1200.5 and
+ongole_cle_1200.5. With ``--record`` they left ``runs/signoff.csv``
+unchanged, so every recorded figure equals 69e8974's. Sign-off times: slice
+runs 1,361 s, 1,500 s and 1,473 s, tops 5,017 s (A0), 4,866 s (B0) and
+4,410 s (grade). ``case-fill-pair`` passed in 23 s (the proof failed at line
+212), ``case-fill-pair-level2`` in 72 s (line 317), ``case-mutants`` in
+259 s, and the flat timing, scan, reset and targets checks of A0, B0 and
+the grade passed.
+
+Once the build stood, the routed DEF, netlist and SPEF of every level were
+compared with those in the build folder of the make signoff run of 69e8974,
+which is back on this machine: base, b0, g1200 and g1200e of the slice and
+the top, and the grade top's g1200v SPEF, 25 files in all. Each is byte for
+byte equal to 69e8974's (``cmp``).
+
+Fill pair cases on the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the make signoff run, ``make case-fill-pair`` and ``make
+case-fill-pair-level2`` ran 10 times each on baa2e8a in the session's
+checkout, 14 at a time on the idle machine, each in a case folder of its
+own. Every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Runs
+     - Reported line 212 (pair assertion of the generate loop)
+     - Reported line 317 (level 2 assertion)
+     - Wall time
+   * - ``case-fill-pair``
+     - 10, all passed
+     - 5
+     - 5
+     - 12 to 273 s
+   * - ``case-fill-pair-level2``
+     - 10, all passed
+     - not in its proof
+     - 10
+     - 90 to 243 s
+
+In the same batch the changed case was given two other edits with
+``FILL_PAIR_EDIT``. On ``fill_pair_comment``, which rewords one comment and
+leaves the unit as it is, the proof passed in 2 s and the case failed
+("passed a bad input"). On ``fill_pair_third_assertion``, which makes the
+assertion on successive level 2 pixels (line 319) fail at the first one,
+the proof failed at line 319 after 47 s and the case failed ("failed at
+another assertion"). The cause of the two outcomes is in
+``doc/design_review.rst``, G-10.
+
+CI of baa2e8a (``.ci/run``) from a fresh clone with an empty build folder
+passed its 15 steps in 780 s on the idle machine, before the make signoff
+run. ``case-fill-pairs``, the two cases side by side on the checks lane's
+two threads, took 193 s and reported line 212, and the lane ended 4 min 41 s
+before the bench lane (563 s and 216 s), which sets the time.
+
 Release 1.1: make signoff of 69e8974
 ------------------------------------
 
