@@ -19,7 +19,8 @@ baa2e8a, on an empty build folder, passed all 25 steps in 3 h 18 min with
 SIGNOFF PASS for cle_slice.11, ongole_cle.8, cle_slice_b0.6,
 ongole_cle_b0.6, cle_slice_1200.5 and ongole_cle_1200.5, and the routed DEF,
 netlist and SPEF of every level equal 69e8974's byte for byte
-(``runs/make_signoff.rst``). Commits after baa2e8a change documents only.
+(``runs/make_signoff.rst``). Commits after baa2e8a change documents only. The release commit
+is 7b8cd30.
 
 Release 1.1: the 1.2 GHz speed grade
 ------------------------------------
