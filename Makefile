@@ -33,6 +33,10 @@ endif
 # stages it runs on its own variant
 include grade/grade.mk
 
+# The derivative in two rows of four slices (derivative/derivative.mk), on
+# the top's variant 2x4 with B0's routed slice
+include derivative/derivative.mk
+
 # Synthesis
 synth: synth-slice synth-top
 synth-slice: build/synth/cle_slice/synth.v
