@@ -10,7 +10,7 @@
 # added here, one buffer at a time, where each late branch enters the south
 # side: at each south-row slice's clock pin, up to the latest north-row
 # slice, and at each clock net that enters the south strip, up to the north
-# strip's mean arrival. Timed at the slow corner on global routes, before
+# strip's mean arrival and an offset. Timed at the slow corner on global routes, before
 # the flow's own global route: on placement parasitics, which price every
 # clock wire as M5, the two sides lay within 25 ps of each other.
 
@@ -20,6 +20,13 @@ set dbu [$block getDbUnitsPerMicron]
 # below share is global
 set ::clock_balance_cell $::env(CLOCK_BALANCE_BUFFER)
 set tolerance $::env(CLOCK_BALANCE_PS)
+# The south strip can be set this much later than the north strip's mean
+# at SS. Its branch's added delay is in cells, whose delay falls faster from
+# SS to FF than the wires' of the north strip's branches: balanced at SS,
+# the feature ports' registers stood 52 to 55 ps early at TT and FF, over
+# the 45 ps allowed around the mean arrival (route-3). 20 ps later at SS
+# took their inputs' hold to -104 ps (route-4), so the default is 0.
+set south_offset $::env(CLOCK_BALANCE_SOUTH_PS)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -99,7 +106,7 @@ foreach slice {4 5 6 7} {
 # stands above the south strip and some of whose loads stand in it
 set north_mean [strip_mean 416.0 1e9]
 set south_start [strip_mean 0.0 9.0]
-for {set round 0} {$round < 6 && $north_mean - [strip_mean 0.0 9.0] > $tolerance} {incr round} {
+for {set round 0} {$round < 8 && $north_mean + $south_offset - [strip_mean 0.0 9.0] > $tolerance} {incr round} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -125,6 +132,6 @@ for {set round 0} {$round < 6 && $north_mean - [strip_mean 0.0 9.0] > $tolerance
   detailed_placement
   refresh
 }
-puts [format "Clock balance: south strip mean from %.1f to %.1f ps, north strip mean %.1f ps" \
-  $south_start [strip_mean 0.0 9.0] $north_mean]
+puts [format "Clock balance: south strip mean from %.1f to %.1f ps, north strip mean %.1f ps, offset %.1f ps" \
+  $south_start [strip_mean 0.0 9.0] $north_mean $south_offset]
 puts "Clock balance: $::clock_balance_count buffers of $::clock_balance_cell"

@@ -36,8 +36,12 @@ D2X4_GRT_SCRIPTS = $(TOP_GRT_SCRIPTS) $(D2X4_DIR)/pre_grt.tcl $(D2X4_DIR)/clock_
 # a time, until they are within this many ps of the north side's
 D2X4_CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_R
 D2X4_CLOCK_BALANCE_PS ?= 10
+# and the south strip this much later than the north strip's mean at SS
+D2X4_CLOCK_BALANCE_SOUTH_PS ?= 0
 # The repeater at the near end of each route over a row
 D2X4_CROSS_ROW_BUFFER ?= BUFx12f_ASAP7_75t_L
+# and the receiver beside an input pin at the far end
+D2X4_CROSS_ROW_RECEIVER ?= BUFx4f_ASAP7_75t_L
 D2X4_VT ?= RVT LVT
 D2X4_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=15 ROUTE_HOLD_MARGIN=4
 # The north strip is half as long as the one-row top's and holds the same
@@ -48,8 +52,10 @@ D2X4_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(D2X4_SDC) D2X4_PRO
 	"DIE_AREA=$(D2X4_DIE)" "CORE_AREA=$(D2X4_CORE)" \
 	MACRO_PLACEMENT_TCL=$(D2X4_DIR)/floorplan.tcl POST_MACRO_PLACE_TCL=$(D2X4_DIR)/pins.tcl \
 	POST_GLOBAL_PLACE_SKIP_IO_TCL=$(D2X4_DIR)/place_skip_io.tcl CROSS_ROW_BUFFER=$(D2X4_CROSS_ROW_BUFFER) \
+	CROSS_ROW_RECEIVER=$(D2X4_CROSS_ROW_RECEIVER) \
 	MACRO_ROWS_HALO_X=$(D2X4_CHANNEL_HALO) PRE_GLOBAL_ROUTE_TCL=$(D2X4_DIR)/pre_grt.tcl \
 	CLOCK_BALANCE_BUFFER=$(D2X4_CLOCK_BALANCE_BUFFER) CLOCK_BALANCE_PS=$(D2X4_CLOCK_BALANCE_PS) \
+	CLOCK_BALANCE_SOUTH_PS=$(D2X4_CLOCK_BALANCE_SOUTH_PS) \
 	"ASAP7_USE_VT=$(D2X4_VT)" PLACE_DENSITY=$(D2X4_DENSITY) SCAN_BALANCE=1 $(D2X4_ROUTE_MARGINS) $(TOP_LAYOUT_SETTINGS) $(D2X4_LAYOUT_SETTINGS)
 D2X4_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final $(D2X4_SETTINGS)
 D2X4_FLOORPLAN = $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS) $(FLOW_DIR)/scripts/top_pdn.tcl $(D2X4_FLOORPLAN_SCRIPTS)
@@ -95,6 +101,55 @@ d2x4-sdc: d2x4-final
 d2x4-report-stage:
 	$(call flow_make,ongole_cle,do-report-stage REPORT_SCRIPT=$(FLOW_DIR)/scripts/report_stage.tcl \
 	REPORT_SOURCE=$(STAGE) $(D2X4_SETTINGS),$(D2X4))
+
+# Closing ECO of the routed derivative
+# eco/b0_eco.tcl on the routed top, into the variant 2x4e, as for the grade:
+# cells added and resized in free sites only, the touched nets rerouted,
+# the tree and the crossing routes left as they are. The routed repair's
+# one session of both corners and its quick extraction leave ends that
+# sign-off's own extraction, corner by corner, finds short (runs/d2x4.rst).
+D2X4_ECO = 2x4e
+D2X4_ECO_TOP = $(call FLOW_RESULTS,ongole_cle,$(D2X4_ECO))
+D2X4_ECO_HOLD_MARGIN ?= 4
+D2X4_ECO_SETUP_MARGIN ?= 10
+D2X4_ECO_BUDGET_PCT ?= 3
+D2X4_ECO_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(D2X4_SDC) D2X4_PROJECT=$(FLOW_ROOT) \
+	SLICE_VIEWS=$(D2X4_SLICE) "ASAP7_USE_VT=$(D2X4_VT)" B0_A0_RESULTS=$(D2X4_TOP) B0_SDC=$(D2X4_SDC) \
+	B0_HOLD_MARGIN=$(D2X4_ECO_HOLD_MARGIN) B0_SETUP_MARGIN=$(D2X4_ECO_SETUP_MARGIN) \
+	B0_BUDGET_PCT=$(D2X4_ECO_BUDGET_PCT) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
+	"B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
+D2X4_ECO_INPUTS = $(D2X4_TOP)/6_final.odb $(D2X4_TOP)/6_final.spef $(D2X4_SDC) $(TOP_CONFIG) \
+	$(B0_SCRIPTS) $(D2X4_SLICE_VIEW_FILES) $(ECO_DIR)/b0_eco.tcl
+
+.PHONY: d2x4-eco
+d2x4-eco: B0_VARIANT = $(D2X4_ECO)
+d2x4-eco: d2x4-gds
+	$(call b0_stage,ongole_cle,$(D2X4)_eco,$(D2X4_ECO_INPUTS),do-b0-tcl B0_SCRIPT=$(ECO_DIR)/b0_eco.tcl B0_LOG=eco B0_REPORT=$(D2X4_ECO_TOP)/eco.txt $(D2X4_ECO_SETTINGS),6_1_fill.odb,$(D2X4_ECO_TOP)/eco.txt,$(B0_ECO_SECTIONS))
+	$(call b0_stage,ongole_cle,$(D2X4)_final,$(TOP_STAMPS)/b0_$(D2X4)_eco $(TOP_CONFIG) $(D2X4_SLICE)/6_final.gds,do-6_report do-gds ADDITIONAL_GDS=$(D2X4_SLICE)/6_final.gds $(D2X4_ECO_SETTINGS),6_final.gds)
+	@grep -v '_names:' $(D2X4_ECO_TOP)/eco.txt
+
+# Reports of one stage, written by the flow's report step as
+# paths_STAGE.txt and kept under their own names
+D2X4_REPORTS = $(FLOW_BUILD)/ongole_cle/reports/asap7/ongole_cle/$(D2X4)
+
+# Setup at SS and hold at FF of the paths through each group of each
+# slice's pins, on one stage's parasitics: make d2x4-trips STAGE=3_place
+.PHONY: d2x4-trips
+d2x4-trips:
+	$(call flow_make,ongole_cle,do-report-stage REPORT_SCRIPT=$(D2X4_DIR)/trips.tcl \
+	REPORT_SOURCE=$(STAGE) $(D2X4_SETTINGS),$(D2X4))
+	@cp $(D2X4_REPORTS)/paths_$(STAGE).txt $(D2X4_REPORTS)/trips_$(STAGE).txt
+	@grep -q '^TRIPS DONE' $(D2X4_REPORTS)/trips_$(STAGE).txt
+
+# Load on every slice output pin of a routed stage, against the 10 fF that
+# the slice was closed with: make d2x4-slice-loads STAGE=6_final
+# [D2X4=2x4e]
+.PHONY: d2x4-slice-loads
+d2x4-slice-loads:
+	$(call flow_make,ongole_cle,do-report-stage REPORT_SCRIPT=$(D2X4_DIR)/slice_loads.tcl \
+	REPORT_SOURCE=$(STAGE) $(D2X4_SETTINGS),$(D2X4))
+	@cp $(D2X4_REPORTS)/paths_$(STAGE).txt $(D2X4_REPORTS)/slice_loads_$(STAGE).txt
+	@grep -q '^SLICE LOADS PASS' $(D2X4_REPORTS)/slice_loads_$(STAGE).txt
 
 # Pictures of the placed and the routed derivative
 d2x4-image:

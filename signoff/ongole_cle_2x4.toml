@@ -6,6 +6,8 @@ design = "design.json"
 patience = 3
 
 [vars]
+# The routed derivative (make d2x4-gds). Its closing ECO (make d2x4-eco)
+# stops on its own rules so far, and writes no database to judge.
 results = "build/flow/ongole_cle/results/asap7/ongole_cle/2x4"
 # The B0 slice: its own B0 run (signoff/cle_slice_b0.toml) judges this GDS
 slice = "build/flow/cle_slice/results/asap7/cle_slice/b0"
