@@ -470,6 +470,158 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
        (the proof passed) and on an edit that breaks the third assertion
        alone (line 319)
 
+Derivative in two rows of four
+------------------------------
+
+D-1 to D-4 were found by a review of the derivative's plan against its
+budgets, before its layout; D-5 on were found by its runs. Their states come
+from the runs recorded in ``runs/d2x4.rst``; the derivative is not signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - D-1
+     - The south row's query vector has no top register: the 256 bits run
+       from the north edge, under the 360 ps port budget, over the north
+       row to the south row's pins, about 250 um further than the north
+       row's.
+     - serious
+     - Each bit gets its own route straight over the north row from a
+       repeater under its port (D-7), and the south side's clock branches
+       are balanced to the north side's (D-8). The RTL stays unchanged
+       while a physical fix can close the group.
+     - ``make d2x4-trips`` at each stage (setup at SS and hold at FF of
+       each slice's ``qv_data`` group), sign-off's slack check
+     - open: at the global route of route-2 the south row's vector met
+       setup by 3 to 37 ps and missed hold by up to 10 ps, as the north
+       row's met setup by -11 to 48 and hold by -30 to 19: the window is 9
+       to 35 ps for every slice of both rows, so the fallback was not
+       taken. In the flow's view of route-6 every slice meets setup by
+       13.9 ps and hold by 10.1 at least; sign-off (ongole_cle_2x4.1, of
+       route-6) misses setup by 25.1 ps, ``qry_data[257]`` to
+       ``u_slice_4``, on 203 endpoints.
+   * - D-2
+     - Only one spare latency cycle if a register stage is added on the
+       south row's vector.
+     - moderate
+     - No stage added: the RTL is the one-row top's.
+     - The bench's latency figure on the derivative's configuration
+     - no RTL change; the figures are the one-row top's
+   * - D-3
+     - The south row's outputs face the middle channel, and a route from
+       there to the north strip is over 200 um long, more than the 10 fF
+       that the slice was closed with.
+     - serious
+     - Each output drives a BUFx12f beside its pin in the middle channel,
+       whose route runs to a second one in the north strip (D-7).
+     - ``make d2x4-slice-loads`` on the routed derivative
+     - open: of 808 output pins, three partial-sum outputs of the north
+       row carry 10.23 to 12.39 fF (route-6); they drive their capture
+       registers in the strip with no repeater. The south row's carry
+       9.90 fF at most.
+   * - D-4
+     - About 305 nets cross a row in each column, and about 152 pass the
+       middle channel's worst cut against about 290 tracks.
+     - serious
+     - The crossing nets do not use the channels: each runs straight over
+       the other row on M7, and the channels between the columns have no
+       rows (D-7).
+     - The congestion report at global route, the detailed route's DRC
+     - closed: global routing ends with 0 to 25 overflowed edges of 14.6
+       million (grt-8, route-6), and the detailed route with no DRC
+       violation
+   * - D-5
+     - The global placement starts from a spread that ignores the slices,
+       and a cell that lands on the wrong side of a row stays there:
+       registers and logic of one stage were split between the north
+       strip, the middle channel and the south strip, and their paths ran
+       up and down the channels (place-1 and place-2, -1.7 ns).
+     - serious
+     - Each unit is fenced into its strip with the logic that serves it
+       alone: the broadcast and reduction of both rows in the lowest 15 um
+       of the north strip, the tile control and the capture registers in
+       the south strip.
+     - The placement runs of ``runs/d2x4.rst``
+     - closed: -65 ps at placement (2x4i) against -1.7 ns
+   * - D-6
+     - A fence keeps every other cell out of its box. The one-row top's
+       fences for the register file and the output FIFO took a large share
+       of a strip half as long, and pushed the interpolation apart.
+     - moderate
+     - No fence for the output FIFO; the register file's is 80 um wide
+       and above the stage band.
+     - place-5 to place-8d
+     - closed: -14 ps without the fences against -164 to -743 with them
+   * - D-7
+     - Repeaters that repair put on the crossing nets stood in the column
+       channels, and global routing overflowed there by up to a quarter
+       (2x4i); without rows in the channels, chains of up to twelve
+       repair buffers formed at each end (2x4k).
+     - serious
+     - ``derivative/cross_row.tcl`` gives each crossing net a route of its
+       own between two repeaters, straight over the other row, held from
+       later repairs; the channels have no rows.
+     - The congestion report and ``make d2x4-trips`` at global route
+     - closed at global route: no overflow, no crossing group short of
+       setup but the query vector (D-1)
+   * - D-8
+     - The south row's clock pins and the south strip's registers hang
+       from branches that cross the north row and came out 70 to 85 ps
+       early against the north side, on global routes. Placement
+       parasitics, which price clock wires as M5, showed 25 ps.
+     - serious
+     - ``derivative/clock_balance.tcl`` adds buffers where the south
+       side's branches enter it, on global routes, before the flow's own
+       global route.
+     - The balance's report in the global route log
+     - closed at global route: slices 4 to 7 within 20 ps of the latest
+       north-row slice, the south strip's mean within 1 ps of the north
+       strip's (grt-8)
+   * - D-9
+     - The slices' ``bc_origin`` pins allow 110 to 116 ps of transition.
+       The 207 um route from a BUFx12f, extracted by sign-off at
+       2.8 kOhm and 22 fF, reached 161 ps at SS on 47 of them (route-2).
+       A rule of twice the minimum M7 width was written at the minimum
+       width; the 0.16 um rule was routed, but sign-off's extraction gave
+       a 214 um route of it 2.9 kOhm, as at the minimum width.
+     - serious
+     - A BUFx4f receiver beside each crossing input pin (route-3).
+     - Sign-off's electrical check
+     - open: 71 pins over 120 ps at SS in ongole_cle_2x4.1, all inputs of
+       the receivers and far repeaters: 122 ps on straight routes of
+       214 um, up to 220 ps where the legalizer put a repeater 25 um
+       aside. Six rows for the repeaters and BUFx16f drivers left the
+       whole top worse (route-5) and were taken back.
+   * - D-10
+     - The feature ports' registers in the south strip stand 52 and 55 ps
+       before the mean clock arrival at TT and FF, over the 45 ps allowed,
+       though balanced at SS: the delay that the balance adds to their
+       branch is in cells, which speed up more from SS to FF than the
+       north strip's long wires.
+     - moderate
+     - Not found yet. Setting the south strip 20 ps late at SS took their
+       inputs' hold to -104 ps (route-4).
+     - Sign-off's clock check (port skew)
+     - open: ongole_cle_2x4.1, 23 of 695 port registers over at TT and FF
+   * - D-11
+     - ``qry_valid`` into the query intake's ready register misses hold by
+       43 to 66 ps at every corner in sign-off: the intake is clocked late
+       against the mean arrival from which the port's minimum delay of 0
+       counts. The routed repair and the closing ECO, each on its own
+       view, left it.
+     - moderate
+     - Not found yet.
+     - Sign-off's slack check
+     - open: ongole_cle_2x4.1, -66 ps at SS
+
 Limits of the tests
 -------------------
 

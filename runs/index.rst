@@ -495,6 +495,27 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 4,795 / 5,977
+   * - place-8d, 2x4i, route-3
+     - derivative in two rows (runs/d2x4.rst): placement without the
+       one-row fences; every unit in a strip; crossing routes with
+       repeaters
+     - placement; global route; detailed route
+     - -14; -65 (overflow 8,660); flow 0
+     - -0.14 ns; -2.8 ns; 0
+     - not timed; not timed; one end
+     - -; 8,660 edges; 25 edges at most
+     - not run; not run; 0
+     - not recorded
+   * - ongole_cle_2x4.1
+     - derivative, route-6 (route-3 rebuilt byte for byte)
+     - sign-off, SIGNOFF FAIL (slack, electrical, clocks, record)
+     - -25.1
+     - -1.08 ns
+     - -66.0
+     - 25 edges at most
+     - 0
+     - 6,178
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, g1200.rst for the
-1.2 GHz grade, and make_signoff.rst for the runs that sign the design off.
+1.2 GHz grade, and make_signoff.rst for the runs that sign the design off; d2x4.rst for
+the derivative in two rows of four.
