@@ -70,10 +70,11 @@ Two cases need the encoder's stream to be restarted, because a beat that it
 still holds would otherwise be taken as pixel 0 of the next fill:
 
 * After a core reset, restart the encoder's stream before you write LOAD.
-* To abandon a fill, for example a stream that ended short of 3,072 beats, write
-  LOAD while the tile is in LOADING or POOLING. The fill is aborted and the tile
-  goes to EMPTY with ``feat_ready`` low. Restart the encoder's stream, then write
-  LOAD again.
+* To abandon a fill, for example a stream that ended short of 3,072 beats, stop
+  the encoder's stream, write LOAD and read STATUS. EMPTY means that the fill was
+  aborted: restart the stream and write LOAD again. DRAINING or LOADING means
+  that the fill had ended and the LOAD started the next one: restart the stream
+  only.
 
 Resets
 ------
@@ -86,7 +87,7 @@ Resets
      - Release
      - Effect of this reset alone
    * - ``rst_n``
-     - Asynchronous
+     - Asynchronous, low for at least two ``clk`` cycles
      - Asynchronous, synchronized inside
      - Drops queries, fill and tile, clears the registers
    * - ``hresetn``

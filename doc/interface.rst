@@ -118,7 +118,9 @@ Clocks and resets
      - AHB-Lite interface and ``irq``
 
 ``rst_n`` is the core reset. It is active low, can be asserted and released at
-any time, and is synchronized inside the block. ``hresetn`` is the AHB-Lite reset.
+any time but must stay low for at least two ``clk`` cycles, and is synchronized
+inside the block. A shorter pulse can be missed by the core while the AHB-Lite
+interface answers ERROR. ``hresetn`` is the AHB-Lite reset.
 It is active low, can be asserted at any time and must be released on a rising
 edge of ``hclk``, as AMBA requires. The block uses it directly as a synchronous
 reset of the ``hclk`` logic, so an access presented in the first cycle after
@@ -253,11 +255,15 @@ A write of 1 to CTRL.LOAD acts in every state:
      - No change.
    * - LOADING or POOLING
      - The fill is aborted and the tile goes to EMPTY with ``feat_ready`` low.
-       You then restart the encoder's stream and write LOAD again.
+       The integration notes give the procedure (Feature encoder).
 
 DRAINING ends when the last beat of the last accepted query has left the
-correlation link. The tile then goes to LOADING. POOLING ends when the last
-pooled word is written. The tile then goes to READY and sets IRQ.READY.
+correlation link. The tile then goes to LOADING. With the last beat taken at
+edge T, the fill's first beat can be taken at edge T+3, or two cycles after the
+LOAD takes effect when no query is outstanding. POOLING ends when the last
+pooled word is written. The tile then goes to READY and sets IRQ.READY. POOLING
+takes a fixed time: with the 3,072nd beat taken at edge B, a waiting query is
+accepted at edge B+19.
 Beats offered in any state but LOADING, or beyond the 3,072nd, are not taken.
 
 Registers
@@ -265,7 +271,8 @@ Registers
 
 The registers sit at ``haddr[11:0]`` on 32-bit words. ``haddr[1:0]`` and
 ``ahb_hsize`` are not decoded, so every access reads or writes a whole register.
-Unlisted addresses read zero and ignore writes, with an OKAY response.
+Unlisted addresses read zero and ignore writes, with an OKAY response. Bits
+that the table does not list read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +306,8 @@ Unlisted addresses read zero and ignore writes, with an OKAY response.
      - BEATS
      - RO
      - 0
-     - [11:0] beats accepted in the current fill, 0 to 3,072
+     - [11:0] beats accepted in the current fill, 0 to 3,072. Cleared when a
+       fill starts or is aborted, and kept through POOLING, READY and DRAINING.
    * - 0x014
      - QUERIES
      - RO
@@ -319,7 +327,8 @@ handshake, and the AHB interface inserts wait states (``ahb_hreadyout`` low) unt
 the access is done. Reads return the register's value at the time the core
 performs the access. Accesses complete in order. A LOAD takes effect one ``clk``
 cycle after the core performs the write, so with ``clk`` below about 200 MHz
-``qry_ready`` can still be high for one cycle after the bus completes the write.
+``qry_ready`` and ``feat_ready`` can still be high for one cycle after the bus
+completes the write, and a beat taken then belongs to the aborted fill.
 ``clk`` can run from 100 MHz to 1.1 GHz while ``hclk`` runs at 400 MHz. A
 transfer is an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high. IDLE and BUSY
@@ -337,8 +346,8 @@ Accesses and resets
        synchronized copy of ``rst_n``
      - Two-cycle ERROR response, without crossing. A read returns zero.
    * - Core reset asserted while an access waits
-     - The access ends with ERROR. Whether a write took effect is not defined,
-       since the core reset clears the registers anyway.
+     - The access ends with ERROR. A write may have taken effect before the
+       reset, but never takes effect after it.
    * - Access in the first cycle after the core reset ends
      - ERROR while the synchronized copy still shows reset, else completes normally.
        It never hangs.
