@@ -145,11 +145,20 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Core reset distribution
-# The top's synchronous reset and the reset term of its clock-gate enables
-# come from the one register settled, which holds each value for at least two
-# core cycles (ongole_cle.sv, with an assertion that the testbench runs). Its
-# paths across the die take two cycles for setup, and hold stays at the
-# launch edge.
+# The top's synchronous resets and the reset term of its clock-gate enables
+# come from the register settled (ongole_cle.sv). It falls only with the reset
+# synchronizer's output and then stays low for at least eight cycles, so a
+# register that sees the fall one edge late is reset from the second edge on.
+# At the first edge after it rises, the top takes no input that can move it
+# out of its reset state (no LOAD, no handshake at its ports, nothing from the
+# slices), so a register that sees the release one edge late ends in the same
+# state as one that sees it on time. Where settled is high for one cycle only,
+# it is low again for eight cycles from the next edge. Assertions in
+# ongole_cle.sv check both claims in every testbench run. Its paths across the
+# die take two cycles for setup, and hold stays at the launch edge. The
+# register file reads a copy of its own, regs_rst_n, which no exception names:
+# an access that waits at the release loads the acknowledge, the read data and
+# the control registers at one edge.
 set_multicycle_path -setup 2 -from [get_cells settled*]
 set_multicycle_path -hold 1 -from [get_cells settled*]
 

@@ -99,9 +99,10 @@ Resets
 input budget as the other AHB-Lite inputs, and an access in the first cycle
 after it rises is captured. An access that a fabric reset interrupts is
 abandoned. A write in flight then either takes effect completely or not at all.
-An access in the first 8 ``hclk`` cycles after a fabric reset is held in wait
-states until they have passed, and longer if the abandoned handshake has not
-yet returned to idle.
+An access in the first 16 ``hclk`` cycles after a fabric reset, or after a core
+reset has ended a waiting access with ERROR, is held in wait states until they
+have passed, and longer if the abandoned handshake has not yet returned to
+idle.
 
 While the AHB-Lite interface sees the core in reset, it answers every access
 with ERROR, and an access that is waiting when the core reset is asserted ends

@@ -446,11 +446,25 @@ the reset in mid-traffic. Inside the slice, ``write_valid`` of the alignment
 network is low in the cycle after each edge at which the slice's registered
 reset is low, which the slice asserts.
 
-Because ``settled`` holds each value for at least two cycles (eight once it
-falls, and at least two once it rises, since a new reset needs two cycles to
-pass the synchronizer), its paths to the top's synchronous resets and clock-gate
-enables, which cross the whole die, are constrained as two-cycle paths. An
-assertion in ``ongole_cle`` checks the two-cycle hold in every testbench run.
+``settled`` falls only with the synchronizer's output and then stays low for at
+least eight cycles, so a register that sees the fall one edge late is still
+reset from the second edge on. At the first edge after ``settled`` rises, the
+top takes no input that can move it out of its reset state: the register file's
+LOAD, ``qry_ready``, ``feat_ready``, ``corr_valid`` and every slice's ``ps_valid``
+and ``fill_busy`` are low. A register that sees the release one edge late
+therefore ends in the same state as one that sees it on time. Where ``settled``
+is high for one cycle only, which happens when ``rst_n`` is asserted again about
+nine cycles after its release, it is low again for eight cycles from the next
+edge. On that ground its paths to the top's synchronous resets and clock-gate
+enables, which cross the whole die, are constrained as two-cycle paths, and
+assertions in ``ongole_cle`` check both claims in every testbench run.
+
+The register file is the exception. The AHB-Lite interface presents an access
+as soon as its own copy of ``rst_n`` shows the release, so the access can wait
+at the core until the core leaves reset, and its acknowledge, read data and
+control registers must then all see it at one edge. The register file therefore
+takes a copy of its own, ``regs_rst_n``, loaded like ``settled`` and timed at one
+cycle.
 
 The ``hclk`` side keeps a separate two-flop copy of ``rst_n``. While that copy
 shows reset, the AHB-Lite interface answers any access with a two-cycle ERROR
@@ -474,21 +488,38 @@ them, and a fabric reset can never change them under an access. The core loads
 its read data register at the access and holds it until the next access, so the
 ``hclk`` side takes it once it sees the acknowledge.
 
-After a fabric reset the interface waits 8 ``hclk`` cycles, and then for the
-synchronized acknowledge to be low, before it starts a request. A request that
-the reset abandoned is seen by the core for at most three more ``clk`` cycles,
-and its acknowledge falls within one cycle after that, about 3.6 ns after the
-reset edge. The synchronized copy follows within three ``hclk`` cycles (7.5 ns),
-so any acknowledge of an abandoned access has come and gone in about 11 ns,
-well inside the 20 ns of the wait.
+A request is abandoned before its acknowledge is seen in two cases: at a fabric
+reset, and when the interface ends a waiting access with ERROR because its copy
+of ``rst_n`` shows reset. In both, the interface waits 16 ``hclk`` cycles from
+the edge that drops the request, and then for the synchronized acknowledge to be
+low, before it starts the next request. The core can still take the abandoned
+request. The request's fall reaches the core's synchronizer within one ``clk``
+period (the crossing's bound), the synchronizer passes the old value on for two
+more edges, and the core performs the access and raises the acknowledge less
+than three ``clk`` periods after the drop. The acknowledge reaches the ``hclk``
+synchronizer within one ``hclk`` period and is taken there by the next edge, so
+within 5 ns. The next request starts at the 17th edge after the drop, on the
+synchronized acknowledge that the first stage took at the 15th, 37.5 ns after
+the drop. An acknowledge of the abandoned request has therefore either come and
+gone by then or shows and holds the request back, for ``clk`` periods up to
+(37.5 - 5) / 3 = 10.8 ns. At 10 ns, the slowest specified clock, 2.5 ns are
+left. Until the next request starts, the crossing registers keep the abandoned
+request's address and data, so a write takes effect completely or not at all.
+
+A waiting access that a core reset ends with ERROR is dropped within four
+``hclk`` cycles (10 ns) of ``rst_n`` falling, and the core's synchronized request
+is low three ``clk`` periods after that. The register file leaves reset at least
+ten ``clk`` cycles after ``rst_n`` rises, so for any pulse that the interface
+sees (7.5 ns or longer, as the integration notes require) an abandoned write can act before the
+reset but never after it.
 
 The crossing works with ``clk`` anywhere from 100 MHz to 1.2 GHz (10 ns to
-0.833 ns, the speed grade's clock) and ``hclk`` at 400 MHz, so the SoC can throttle the core clock
-without touching the bus. Below about 300 MHz an abandoned acknowledge can
-outlast the 8-cycle wait, and only the wait for the synchronized acknowledge to
-be low then holds the next request back. The handshake itself sets no lower
-limit. 100 MHz is the slowest clock that the testbench runs (fabric_reset with
-a second seed at 10 ns).
+0.833 ns, the speed grade's clock) and ``hclk`` at 400 MHz, so the SoC can
+throttle the core clock without touching the bus. The 16-cycle wait sets the
+slowest core clock at about 92 MHz (10.8 ns); the handshake itself sets no other
+lower limit. 100 MHz is the slowest clock that the testbench runs: fabric_reset
+with a second seed at 10 ns, whose last section sweeps a one-cycle fabric reset
+and a core reset of two ``clk`` cycles over a read's data phase.
 
 Clock gating
 ------------

@@ -35,7 +35,8 @@ module cle_ahb_if (
   logic        acknowledge_sync;
   logic        transfer;
   logic        start;
-  logic [3:0]  drain;
+  logic        abandon;
+  logic [4:0]  drain;
   logic [11:2] pending_address;
   logic        pending_write;
 
@@ -59,15 +60,18 @@ module cle_ahb_if (
 
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
 
-  // Wait 8 cycles after a fabric reset and for the acknowledge to be low, so that the core
-  // has dropped any abandoned access before the crossing registers change
-  assign start = (phase == WAIT) & ~request & ~acknowledge_sync & drain[3] & core_running;
+  // A request is abandoned, before its acknowledge has been seen, by a fabric reset and by
+  // a core reset that ends a waiting access with ERROR. The core can still perform it for
+  // three clk periods, so the next request waits 16 cycles from the drop and then for the
+  // acknowledge to be low, before the crossing registers change.
+  assign abandon = (phase == WAIT) & ~core_running;
+  assign start = (phase == WAIT) & ~request & ~acknowledge_sync & drain[4] & core_running;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      drain <= 4'd0;
-    end else if (!drain[3]) begin
-      drain <= drain + 4'd1;
+    if (!hresetn || abandon) begin
+      drain <= 5'd0;
+    end else if (!drain[4]) begin
+      drain <= drain + 5'd1;
     end
   end
 

@@ -38,6 +38,7 @@ module ongole_cle (
   logic                    sync_rst_n;
   logic [SETTLE-1:0]       settle;
   logic                    settled;
+  logic                    regs_rst_n;
   logic                    core_rst_n;
 
   logic                    header_valid;
@@ -94,12 +95,16 @@ module ongole_cle (
   );
 
   // Hold the top in reset until the slices' delayed reset has cleared their outputs
-  // The top's reset is the one register settled, which stays low for at least SETTLE
-  // cycles once it falls and high for at least two once it rises. The constraints give
-  // its paths two cycles on that ground, and the assertion below checks it.
+  // The top's reset is the register settled. It falls only with the synchronizer's output
+  // and then stays low for at least SETTLE cycles, and at the first edge after it rises
+  // nothing that can move the top out of its reset state is high. The constraints give its
+  // paths two cycles on that ground, and the assertions below check both claims. The
+  // register file has a copy of its own, regs_rst_n, timed at one cycle, because an access
+  // that waits at the release loads the acknowledge and the registers at that edge.
   always_ff @(posedge clk) begin
     settle <= {settle[SETTLE-2:0], sync_rst_n};
     settled <= sync_rst_n & (&settle);
+    regs_rst_n <= sync_rst_n & (&settle);
   end
 
   assign core_rst_n = settled;
@@ -388,7 +393,7 @@ module ongole_cle (
   // Registers and their crossing
   cle_regs u_regs (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(regs_rst_n),
     .request(request),
     .access_address(access_address),
     .access_write(access_write),
@@ -431,9 +436,20 @@ module ongole_cle (
   assert property (@(posedge clk) disable iff (checks_on !== 1'b1) ps_valid[0] == $past(lane_start, 3))
     else $error("slice returns differ from the copy of the lane schedule");
 
-  // The core reset holds each value for two cycles at least
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $changed(core_rst_n) |=> $stable(core_rst_n))
-    else $error("core reset changed in two successive cycles");
+  // Once the core reset falls, it stays low for SETTLE cycles at least
+  logic [SETTLE-1:0] reset_history = '0;
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[SETTLE-2:0], core_rst_n};
+  end
+
+  assert property (@(posedge clk) $rose(core_rst_n) |-> reset_history == '0)
+    else $error("core reset low for fewer than %0d cycles", SETTLE);
+
+  // At the first edge after the core reset rises, the top takes no input that can move it
+  // out of its reset state: no LOAD, no handshake at its ports and nothing from the slices
+  assert property (@(posedge clk) $rose(core_rst_n) |->
+                   !load && !qry_ready && !feat_ready && !corr_valid && ps_valid == '0 && fill_busy == '0)
+    else $error("input to the top at the first edge after the core reset rises");
 
   // Only the register bits that can be written cross to the core
   logic unused;

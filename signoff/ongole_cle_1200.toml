@@ -56,7 +56,7 @@ reason = "four-phase acknowledge, into u_ahb_if.u_acknowledge_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_if.access_address*", "u_ahb_if.access_write*", "u_ahb_if.access_data*"]
-reason = "loaded before the request rises and held until the acknowledge returns, read only while the synchronized request is high"
+reason = "loaded as a request starts and held until its acknowledge has returned or, for a request that a reset abandoned, for 16 hclk cycles and until the acknowledge is low, longer than the core can still take it; read only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
