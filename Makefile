@@ -624,7 +624,9 @@ SIGNOFF_B0_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call HANDOFF_B0_RESULTS,cle_slic
 	FLAT_TOP_RESULTS=$(call HANDOFF_B0_RESULTS,ongole_cle) FLAT_SDC=$(call HANDOFF_B0_SDC,ongole_cle) \
 	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_b0
 SIGNOFF_B0_FLAT = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_B0_FLAT_SETTINGS)))
-SIGNOFF_B0_CHECKS = $(if $(ECO_MK),$(SIGNOFF_B0_FLAT) $(call signoff_scan,HANDOFF_B0_RESULTS,B0))
+signoff_b0_targets = check-targets,LEVEL=$(1),TARGETS_DESIGN=$(call HANDOFF_B0_RESULTS,$(1))/6_final.odb,TARGETS_LOG=$(SIGNOFF_CHECK_DIR)/targets_b0/$(1).log
+SIGNOFF_B0_CHECKS = $(if $(ECO_MK),$(SIGNOFF_B0_FLAT) $(call signoff_scan,HANDOFF_B0_RESULTS,B0) \
+	$(call signoff_b0_targets,cle_slice) $(call signoff_b0_targets,ongole_cle))
 
 # The 1.2 GHz grade: flat timing at 0.833 ns, scan shift and the targets of
 # its routed levels
