@@ -52,6 +52,9 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# The two-cycle paths from settled name the flop, which the scan swap
+# replaces: the swap reads the constraints again (flow/scripts/scan_swap.tcl)
+export SCAN_SWAP_SDC = $(FLOW_SDC_FILE)
 
 # Placement
 export PLACE_DENSITY = 0.55

@@ -52,3 +52,12 @@ if {[llength $kept] > 0} {
   error "flops without a scan twin: [lsort -unique $kept]"
 }
 puts "Scan swap: $swapped flops now scan flops on scan_en"
+
+# Each swap replaces a flop by a new instance, and a timing exception that
+# names flops, such as the top's two-cycle paths from settled, is dropped with
+# the old instance when the stage writes its constraints. A level whose
+# constraints name flops gives them as SCAN_SWAP_SDC, read again here.
+if {[info exists ::env(SCAN_SWAP_SDC)] && $::env(SCAN_SWAP_SDC) ne ""} {
+  read_sdc $::env(SCAN_SWAP_SDC)
+  puts "Scan swap: constraints read again from $::env(SCAN_SWAP_SDC)"
+}
