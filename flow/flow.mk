@@ -136,7 +136,7 @@ TOP_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEW
 TOP_FLOORPLAN = $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS) \
 	$(addprefix $(FLOW_DIR)/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl)
 TOP_CTS_SCRIPTS = $(CTS_SCRIPTS)
-TOP_GRT_SCRIPTS = $(GRT_SCRIPTS) $(FLOW_DIR)/scripts/top_pre_grt.tcl
+TOP_GRT_SCRIPTS = $(GRT_SCRIPTS) $(addprefix $(FLOW_DIR)/scripts/,top_pre_grt.tcl top_grt.tcl strip_balance.tcl)
 TOP_ROUTE_SCRIPTS = $(patsubst POST_DETAIL_ROUTE_TCL=%,%,$(filter POST_DETAIL_ROUTE_TCL=%,$(TOP_LAYOUT_SETTINGS)))
 TOP_FINAL_SCRIPTS =
 

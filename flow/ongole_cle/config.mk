@@ -81,4 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 4
 # Repair hold only after the detailed route, on extracted wires
 export CTS_REPAIR_HOLD = 0
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
+# Each clock branch into the south strip is balanced to the mean arrival over
+# all registers at SS within 10 ps, one BUFx4 at a time, on global routes
+# (flow/scripts/strip_balance.tcl)
+export CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_R
+export CLOCK_BALANCE_PS ?= 10
+export CLOCK_BALANCE_SOUTH_PS ?= 0

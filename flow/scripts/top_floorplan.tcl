@@ -74,6 +74,32 @@ set strip_top [expr {$south_strip / double($dbu)}]
 fence tile_control [list [expr {$centre - 40.0}] $core_bottom [expr {$centre + 40.0}] $strip_top] \
   {u_tile_ctrl.*} {u_tile_ctrl.g_capture*}
 
+# The rest of the south strip holds the feature capture registers, under the
+# slices' fill pins, and nothing else: the slices' other pins are on their
+# north edge, and their units in the north strip. A fence keeps every other
+# cell out of the strip in global placement. Without it, a few of the north
+# units' registers (a broadcast half's first stage in A0, the weight
+# generator's command register in the grade) were placed in the south strip,
+# 200 um from the rest of their clock gate's registers: the tree then hung
+# that gate several hundred ps early, and its enable missed setup.
+set east_end [expr {[$core xMax] / double($dbu)}]
+set west_end_um [expr {$west_end / double($dbu)}]
+set region [odb::dbRegion_create $block capture]
+$region setRegionType INCLUSIVE
+foreach box [list [list $west_end_um $core_bottom [expr {$centre - 40.0}] $strip_top] \
+  [list [expr {$centre + 40.0}] $core_bottom $east_end $strip_top]] {
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
+set group [odb::dbGroup_create $region capture]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_tile_ctrl.g_capture*} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "Fence capture: %d cells in the south strip beside the tile control" $members]
+
 # The query intake sits at the top of the north strip just east of the
 # centre, under the query header and handshake pins. Its ready register
 # closes a loop through the accept and the count of waiting lane cycles in
