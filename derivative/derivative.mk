@@ -43,7 +43,7 @@ D2X4_CROSS_ROW_BUFFER ?= BUFx12f_ASAP7_75t_L
 # and the receiver beside an input pin at the far end
 D2X4_CROSS_ROW_RECEIVER ?= BUFx4f_ASAP7_75t_L
 D2X4_VT ?= RVT LVT
-D2X4_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=15 ROUTE_HOLD_MARGIN=4
+D2X4_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=15 ROUTE_HOLD_MARGIN=4 FLOW_SLICE_HOLD_UNCERTAINTY_PS=
 # The north strip is half as long as the one-row top's and holds the same
 # logic, so the global placement packs it closer than PLACE_DENSITY 0.55
 D2X4_DENSITY ?= 0.65

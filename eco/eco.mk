@@ -7,13 +7,18 @@ B0_VARIANT = b0
 B0_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(B0_VARIANT)
 
 # Margins of the ECO's repairs, in ps (eco/b0_eco.tcl): hold is repaired to
-# 4 ps, which leaves room for flat timing, and setup to the level's own
+# 4 ps at the slice and 10 at the top (below), and setup to the level's own
 # margin. The slice meets setup with 18 ps to spare; the top's A0 database
 # missed setup by 9 ps at SS when the trial first ran, so its ECO repairs
 # setup as well and aims 3 ps past zero, which the rerouted wires and the
 # per-corner timing of sign-off may take back. The margins are part of each
 # stage's settings, so a new margin runs the ECO again.
 B0_HOLD_MARGIN ?= 4
+# The top keeps 10 ps: on the A0 top of the crossing's 16-cycle wait, 4 ps in
+# hand at the ECO left two scan shift paths 3.3 ps short of hold at FF in
+# sign-off, whose own extraction and per-corner port references the ECO's
+# two-corner session does not share
+B0_TOP_HOLD_MARGIN ?= 10
 # Slew is repaired to 10% inside 120 ps: at 3% two of the top's rerouted
 # nets came out over the limit after the detailed route
 B0_SLEW_MARGIN ?= 10
@@ -139,7 +144,7 @@ B0_TOP_INPUTS = $(B0_TOP_A0)/6_final.odb $(B0_TOP_A0)/6_final.spef \
 	$(B0_TOP_SDC) $(FLOW_ROOT)/constraints/ongole_cle.sdc $(TOP_CONFIG) $(B0_SCRIPTS) $(B0_SLICE_VIEW_FILES)
 B0_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(B0_TOP_SDC) SLICE_VIEWS=$(B0_SLICE) \
 	B0_A0_RESULTS=$(B0_TOP_A0) B0_SDC=$(B0_TOP_SDC) \
-	B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) B0_SETUP_MARGIN=$(B0_TOP_SETUP_MARGIN) \
+	B0_HOLD_MARGIN=$(B0_TOP_HOLD_MARGIN) B0_SETUP_MARGIN=$(B0_TOP_SETUP_MARGIN) \
 	B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) "B0_HOLD_ARGS=$(B0_HOLD_ARGS)" "B0_REPAIR_ARGS=$(B0_REPAIR_ARGS)"
 
 B0_TOP_CHECK_SETTINGS = SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(B0_TOP_SDC) SLICE_VIEWS=$(B0_SLICE) \

@@ -110,7 +110,7 @@ GRADE_TOP_VT ?= RVT LVT SLVT
 # constraints already hold to 10 ps, so the sum of 14 ps is A0's. Setup keeps
 # 20 ps, since flat timing of the top counts the port budgets from another
 # mean clock arrival than the top alone.
-GRADE_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=4
+GRADE_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=4 FLOW_SLICE_HOLD_UNCERTAINTY_PS=
 # The top's four clk chains share its registers equally
 GRADE_TOP_SCAN ?= SCAN_BALANCE=1
 GRADE_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) \

@@ -81,10 +81,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 4
 # Repair hold only after the detailed route, on extracted wires
 export CTS_REPAIR_HOLD = 0
+# The layout's own extraction puts the slices' clock pins up to 20 ps earlier
+# at FF than sign-off's does: a route that met hold into the slices' query
+# vector pins by 9 ps in the flow missed it by 7.5 ps at sign-off. The routed
+# repair (tools/hooks/route_repair.tcl) therefore times hold into the slices
+# with 26 ps of uncertainty at their clock pins, the constraints' 6 and 20.
+export FLOW_SLICE_HOLD_UNCERTAINTY_PS ?= 26
+# The port budgets count from one reference register in the flow's single
+# session, and from the register nearest the mean arrival at each corner in
+# sign-off: at FF the two lay 9.5 ps apart, and an input that the routed
+# repair held 8 ps over hold (its default) missed it by 6.6 ps at sign-off.
+# The repair keeps 16 ps in hand.
+export ROUTE_HOLD_MARGIN ?= 16
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
-# Each clock branch into the south strip is balanced to the mean arrival over
-# all registers at SS within 10 ps, one BUFx4 at a time, on global routes
-# (flow/scripts/strip_balance.tcl)
+# The south strip's clock, balanced to the north strip's mean at SS within
+# 10 ps, one BUFx4 at a time (flow/scripts/strip_balance.tcl)
 export CLOCK_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_R
 export CLOCK_BALANCE_PS ?= 10
 export CLOCK_BALANCE_SOUTH_PS ?= 0
