@@ -436,18 +436,23 @@ module ongole_cle (
   assert property (@(posedge clk) disable iff (checks_on !== 1'b1) ps_valid[0] == $past(lane_start, 3))
     else $error("slice returns differ from the copy of the lane schedule");
 
-  // Once the core reset falls, it stays low for SETTLE cycles at least
+  // Once the core reset falls, it stays low for SETTLE cycles at least. Both checks act
+  // once it has been low that long, since registers start from any state.
   logic [SETTLE-1:0] reset_history = '0;
+  logic              reset_applied = 1'b0;
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[SETTLE-2:0], core_rst_n};
+    if (core_rst_n === 1'b0 && reset_history === '0) begin
+      reset_applied <= 1'b1;
+    end
   end
 
-  assert property (@(posedge clk) $rose(core_rst_n) |-> reset_history == '0)
+  assert property (@(posedge clk) disable iff (reset_applied !== 1'b1) $rose(core_rst_n) |-> reset_history == '0)
     else $error("core reset low for fewer than %0d cycles", SETTLE);
 
   // At the first edge after the core reset rises, the top takes no input that can move it
   // out of its reset state: no LOAD, no handshake at its ports and nothing from the slices
-  assert property (@(posedge clk) $rose(core_rst_n) |->
+  assert property (@(posedge clk) disable iff (reset_applied !== 1'b1) $rose(core_rst_n) |->
                    !load && !qry_ready && !feat_ready && !corr_valid && ps_valid == '0 && fill_busy == '0)
     else $error("input to the top at the first edge after the core reset rises");
 
