@@ -634,8 +634,13 @@ SIGNOFF_GRADE_FLAT_SETTINGS = FLAT_SLICE_RESULTS=$(call GRADE_FINAL_RESULTS,cle_
 	FLAT_TOP_RESULTS=$(call GRADE_FINAL_RESULTS,ongole_cle) FLAT_SDC=$(GRADE_TOP_SDC) \
 	FLAT_DIR=$(SIGNOFF_CHECK_DIR)/flat_timing_1200
 signoff_grade_targets = check-targets,LEVEL=$(1),TARGETS_DESIGN=$(call GRADE_FINAL_RESULTS,$(1))/6_final.odb,TARGETS_LOG=$(SIGNOFF_CHECK_DIR)/targets_1200/$(1).log
-SIGNOFF_GRADE_CHECKS = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIGNOFF_GRADE_FLAT_SETTINGS))) \
-	$(call signoff_scan,GRADE_FINAL_RESULTS,1200) $(call signoff_grade_targets,cle_slice) $(call signoff_grade_targets,ongole_cle)
+# SIGNOFF_GRADE_TOP= (empty) leaves the grade's top out of the build, the runs
+# and the checks, and make signoff says so; its slice stays in
+SIGNOFF_GRADE_TOP ?= 1
+SIGNOFF_GRADE_FLAT = check-flat-timing$(comma)$(subst $(space),$(comma),$(strip $(SIGNOFF_GRADE_FLAT_SETTINGS)))
+SIGNOFF_GRADE_SCAN = $(call signoff_scan,GRADE_FINAL_RESULTS,1200)
+SIGNOFF_GRADE_CHECKS = $(if $(SIGNOFF_GRADE_TOP),$(SIGNOFF_GRADE_FLAT) $(SIGNOFF_GRADE_SCAN),$(firstword $(SIGNOFF_GRADE_SCAN))) \
+	$(call signoff_grade_targets,cle_slice) $(if $(SIGNOFF_GRADE_TOP),$(call signoff_grade_targets,ongole_cle))
 
 # The steps run in two lanes side by side, each with its own sign-off
 # threads, once all three builds stand. The tops of A0 and B0 take most time
@@ -647,7 +652,7 @@ SIGNOFF_GRADE_CHECKS = check-flat-timing,$(subst $(space),$(comma),$(strip $(SIG
 SIGNOFF_STEPS_tops = $(SIGNOFF_A0_CHECKS) signoff-run-ongole_cle $(if $(ECO_MK),signoff-run-ongole_cle_b0) \
 	$(SIGNOFF_B0_CHECKS)
 SIGNOFF_STEPS_others = signoff-run-cle_slice $(if $(ECO_MK),signoff-run-cle_slice_b0) signoff-run-cle_slice_1200 \
-	signoff-run-ongole_cle_1200 $(SIGNOFF_A0_CASES) $(SIGNOFF_GRADE_CHECKS)
+	$(if $(SIGNOFF_GRADE_TOP),signoff-run-ongole_cle_1200) $(SIGNOFF_A0_CASES) $(SIGNOFF_GRADE_CHECKS)
 SIGNOFF_CORES_tops ?= 7
 SIGNOFF_CORES_others ?= 8
 SIGNOFF_LANES = tops others
@@ -664,6 +669,7 @@ SIGNOFF_WAIT_S ?= 14400
 .PHONY: signoff signoff-build signoff-lanes
 signoff: signoff-build
 	@$(if $(ECO_MK),echo "signoff: B0 from $(ECO_MK)",echo "signoff: no eco/eco.mk, B0 left out")
+	@$(if $(SIGNOFF_GRADE_TOP),:,echo "signoff: SIGNOFF_GRADE_TOP is empty, the grade's top left out")
 	@rm -rf $(SIGNOFF_DIR)/lanes; mkdir -p $(SIGNOFF_DIR)/lanes; \
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j$(words $(SIGNOFF_LANES)) signoff-lanes || true; \
@@ -729,8 +735,8 @@ signoff-build:
 	$(MAKE) --no-print-directory grade-synth-top
 	$(MAKE) --no-print-directory grade-gds-slice
 	$(MAKE) --no-print-directory grade-eco-slice
-	$(MAKE) --no-print-directory grade-gds-top
-	$(MAKE) --no-print-directory grade-eco-top
+	$(if $(SIGNOFF_GRADE_TOP),$(MAKE) --no-print-directory grade-gds-top)
+	$(if $(SIGNOFF_GRADE_TOP),$(MAKE) --no-print-directory grade-eco-top)
 	$(if $(ECO_MK),$(MAKE) --no-print-directory b0-slice)
 	$(if $(ECO_MK),$(MAKE) --no-print-directory b0-top)
 	$(MAKE) --no-print-directory CHECK_DIR=$(SIGNOFF_CHECK_DIR) $(SIGNOFF_CHECK_DIR)/models/asap7_cells.v
