@@ -93,6 +93,11 @@ export FLOW_SLICE_HOLD_UNCERTAINTY_PS ?= 26
 # repair held 8 ps over hold (its default) missed it by 6.6 ps at sign-off.
 # The repair keeps 16 ps in hand.
 export ROUTE_HOLD_MARGIN ?= 16
+# Setup likewise: flat timing counts the port budgets from the register
+# nearest the mean of the top's registers, and an output that the routed
+# repair held 15 ps over setup (its default) missed it there by 0.9 ps. The
+# repair keeps 25 ps in hand.
+export ROUTE_SETUP_MARGIN ?= 25
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
 # The south strip's clock, balanced to the north strip's mean at SS within
 # 10 ps, one BUFx4 at a time (flow/scripts/strip_balance.tcl)
