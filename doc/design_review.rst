@@ -164,11 +164,12 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
        access could complete on the stale acknowledge.
      - lesser
      - The ``hclk`` side waits for the synchronized acknowledge to be low before
-       its first request (see DR-22).
+       its first request (see DR-22 and R-1).
      - fabric_reset, which reads a different register after the reset (see
-       below)
+       below), and its last section at 10 ns (abandoned handshakes, R-1)
      - passes: fabric_reset at 0.909 ns, and at 10 ns with a second seed.
-       Without the wait the run at 10 ns fails (``make case-handshake-wait``)
+       On the interface without the 16-cycle wait the run at 10 ns fails
+       with 11 errors (R-1)
    * - DR-14
      - A stream of fewer than 3,072 beats left the tile in LOADING with no way
        out but a core reset.
@@ -243,8 +244,8 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
      - moderate
      - The crossing's address, data and write flag registers have no reset and
        load only when a request starts. After a fabric reset the interface
-       waits 8 ``hclk`` cycles and then for the synchronized acknowledge to be
-       low.
+       waits 16 ``hclk`` cycles and then for the synchronized acknowledge to
+       be low (R-1).
      - fabric_reset, and the crossing check of sign-off on the load enable of
        the crossing registers (see below)
      - passes: fabric_reset (top-bench.4) and the crossing check of
@@ -281,10 +282,11 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
      - The specification sets the core clock range of the register crossing
        (100 MHz to 1.1 GHz), and fabric_reset also runs at 10 ns with a
        second seed.
-     - fabric_reset at 10 ns, and ``make case-handshake-wait``, which runs the
-       bench without the wait and expects that run to fail
-     - passes: ongole_cle.4's bench, 16 of 16 items. Without the wait,
-       fabric_reset at 10 ns fails
+     - fabric_reset at 10 ns with a second seed, whose last section sweeps a
+       one-cycle fabric reset and a two-cycle core reset over a read's data
+       phase (R-1)
+     - passes: the bench of commit 2dc896a, 16 of 16 items. On the interface
+       without the 16-cycle wait, fabric_reset at 10 ns fails (R-1)
    * - DR-26
      - CI ran its twelve steps one after another, 55 minutes beside a whole
        sign-off run.
@@ -470,6 +472,83 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
        (the proof passed) and on an edit that breaks the third assertion
        alone (line 319)
 
+Register crossing and core reset distribution
+---------------------------------------------
+
+R-1 to R-4 were found after release 1.1.1, R-1 to R-3 by review of the
+RTL, constraints and sign-off flow against the specification and R-4 by the
+layout runs of their mend (``runs/crossing.rst``). The top levels of A0 and
+B0 were laid out again on the mended RTL; the grade's top is not yet closed
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 26 16 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R-1
+     - An access after an abandoned register handshake completed on that
+       handshake's acknowledge. At a fabric reset, or when a core reset
+       ended a waiting access with ERROR, the core's synchronizer still
+       passed the dropped request for two ``clk`` edges, and at 100 MHz
+       the acknowledge rose up to 20 ns after the drop, past the 8-cycle
+       wait. A read then returned another register's value, and a write
+       completed with OKAY without acting.
+     - serious
+     - The interface waits 16 ``hclk`` cycles from the drop in both cases,
+       then for the synchronized acknowledge to be low. The specification
+       derives the slowest core clock that the wait covers, 10.8 ns.
+     - fabric_reset at 10 ns with a second seed, whose last section sweeps
+       a one-cycle fabric reset and a two-cycle core reset over a read's
+       data phase
+     - passes: the bench of commit 2dc896a, 16 of 16 items. The same run
+       on the interface of 1.1.1 failed with 11 errors
+   * - R-2
+     - The two-cycle exception from ``settled`` also covered the register
+       file's access term, which loads the acknowledge, the read data and
+       the control registers at one edge. Its reason (each value held two
+       cycles) was false where ``rst_n`` is asserted again about nine
+       cycles after its release, and the assertion that was said to check
+       it was off exactly then.
+     - moderate
+     - The register file takes ``regs_rst_n``, a copy loaded like
+       ``settled`` that no exception names. The exception's reason is
+       rewritten (specification, Core reset), and two assertions check it:
+       ``settled`` stays low for eight cycles once it falls, and no LOAD,
+       port handshake or slice output is high at the first edge after it
+       rises.
+     - the assertions, in every testbench run; sign-off's slack check on
+       the paths from ``regs_rst_n``
+     - passes: the bench of ongole_cle.9, the gate-level runs of
+       cle_slice.12 (the top's RTL over the slices' netlists), and the slack
+       of ongole_cle.9 and ongole_cle_b0.7 (commit 97e308b). Each assertion
+       fired on a broken input (``settled`` low five cycles; an inverted
+       condition)
+   * - R-3
+     - ``make signoff`` ran no targets check on B0, whose ECO adds hold
+       buffers.
+     - lesser
+     - The tops lane runs ``check-targets`` on B0's routed slice and top.
+     - ``make signoff``
+     - passes: B0's slice (hold buffers 3.0%) and top (6.4%) on the layouts
+       of commit 97e308b, by the same make targets run beside its ``make
+       signoff`` (``runs/make_signoff.rst``)
+   * - R-4
+     - The flow dropped the two-cycle exception from ``settled`` at the scan
+       swap, which replaces every flop by a new instance, so every top
+       layout placed, repaired and built its tree with ``settled``'s
+       fan-out timed at one cycle.
+     - moderate
+     - The scan swap reads the top's constraints again.
+     - the flow's constraints after placement (``3_place.sdc``)
+     - passes: the exception stands in the A0 top's ``3_place.sdc`` of
+       commit 97e308b
+
 Derivative in two rows of four
 ------------------------------
 
@@ -636,11 +715,12 @@ Limits of the tests
 * DR-13. The access after the one-cycle fabric reset in fabric_reset reads
   BEATS, whose value differs from that of the abandoned read of ID, so an
   access completed on the stale acknowledge would return the wrong value. At
-  the specified 1.1 GHz the core drops the acknowledge within the 8-cycle wait,
+  the specified 1.1 GHz the core drops the acknowledge within the wait,
   so there a bus interface without the wait for the acknowledge to fall passes
   every run. The crossing is specified down to a 100 MHz core clock, and
-  fabric_reset also runs at 10 ns with a second seed. Without the wait that
-  run fails, and ``make case-handshake-wait`` repeats that. The sign-off's
+  fabric_reset also runs at 10 ns with a second seed, and its last section
+  sweeps both resets over a read's data phase; without the 16-cycle wait
+  that run fails (R-1). The sign-off's
   limit of 12 testbench runs leaves no room for registers at 10 ns, which also
   caught the missing wait in a trial of 18 runs.
 * DR-22. The abandoned write in fabric_reset writes 0 to CTRL. Landing in IRQ or
