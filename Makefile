@@ -446,8 +446,8 @@ case-flat-timing:
 # clock pins and insertion delay, timed flat from the runs' netlists and
 # parasitics with one session for each corner. The target builds nothing,
 # and fails on any report or figure it cannot read.
-PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice.6
-PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle.3
+PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice.12
+PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle.9
 PHYSICAL_TOP_DB ?= $(call FLOW_RESULTS,ongole_cle)/6_final.odb
 PHYSICAL_SLICE_LEF ?= $(call FLOW_RESULTS,cle_slice)/cle_slice.lef
 PHYSICAL_SDC ?= constraints/ongole_cle.sdc

@@ -346,15 +346,17 @@ the mean clock arrival at every corner.
 
 The grade's clock tree is built with A0's tree builder settings. Balance the
 chip's tree to the grade's mean over all registers, as *Clock pins and
-insertion delay* gives it for A0: 847.2, 612.9 and 476.6 ps at SS, TT and FF,
-within 4 ps of A0's 843.3, 613.5 and 480.1 ps. The mean over the top's own
-registers, from which the port budgets count, lies 25 to 27 ps earlier than
-A0's (842.2 against 869.0 ps at SS), and the slices' registers lie later, so
-the grade's spread from min to max is its own. The port budgets in
-nanoseconds are A0's. The table is written by ``make grade-physical-figures``
-from sign-off runs ongole_cle_1200.4 and cle_slice_1200.4 of the make signoff
-run of 69e8974; its figures equal those from ongole_cle_1200.3 and
-cle_slice_1200.3.
+insertion delay* gives it for A0: 847.2, 612.9 and 476.6 ps at SS, TT and FF.
+These figures are those of the grade's layout of release 1.1.1, on the RTL
+before the register crossing's mend; the grade's top has not yet been laid
+out again on the mended RTL. A0's layout of the mended RTL has a mean of
+828.2, 605.2 and 475.4 ps over all registers and 845.1 ps over the top's own
+registers at SS (the table above), against the grade's 842.2 ps over the
+top's own, so the two no longer lie within 4 ps of each other. The port
+budgets in nanoseconds are A0's. The table is written by ``make
+grade-physical-figures`` from sign-off runs ongole_cle_1200.4 and
+cle_slice_1200.4 of the make signoff run of 69e8974; its figures equal those
+from ongole_cle_1200.3 and cle_slice_1200.3.
 
 .. include:: physical_figures_1200.rst
    :start-after: .. figures: insertion-delay
