@@ -515,7 +515,45 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 25 edges at most
      - 0
      - 6,178
+   * - a0-1 to a0-15
+     - A0 top on the crossing's mended RTL (runs/crossing.rst)
+     - sign-off's slack checks, a0-1 to a0-14
+     - -66.7 (a0-1) to +9.0 (a0-15)
+     - -0.28 ns (a0-1)
+     - -7.5 (a0-9) to +10.3 (a0-15)
+     - 0
+     - 0
+     - 6,004 (a0-15)
+   * - cle_slice.12, ongole_cle.9
+     - A0 (make signoff of 97e308b, the crossing's mend)
+     - sign-off, SIGNOFF PASS; flat timing pass
+     - +18.2 / +9.0 (flat +9.6)
+     - 0
+     - +6.9 / +10.3
+     - 0
+     - 0
+     - 4,315 / 6,004
+   * - cle_slice_b0.7, ongole_cle_b0.7
+     - B0 (97e308b; the top's run by hand beside make signoff)
+     - sign-off, SIGNOFF PASS
+     - +18.7 / +8.1 (flat +2.2)
+     - 0
+     - +6.5 / +6.0
+     - 0
+     - 0
+     - 4,316 / 6,009
+   * - cle_slice_1200.6
+     - grade's slice (make signoff of 97e308b); the grade's top not closed
+       (runs/crossing.rst, g-1 and g-2)
+     - sign-off, SIGNOFF PASS
+     - +23.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,795
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, g1200.rst for the
-1.2 GHz grade, and make_signoff.rst for the runs that sign the design off; d2x4.rst for
+1.2 GHz grade, crossing.rst for the layouts of the register crossing's mend, and
+make_signoff.rst for the runs that sign the design off; d2x4.rst for
 the derivative in two rows of four.

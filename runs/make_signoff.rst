@@ -4,6 +4,44 @@ Runs of make signoff
 Each section records one ``make signoff`` run of a release or a release
 candidate, the newest first.
 
+The crossing's mend: make signoff of 97e308b
+--------------------------------------------
+
+This run judges the RTL of the register crossing's mend (2dc896a, e397f8a)
+and the A0 and B0 tops laid out again on it (``runs/crossing.rst``). It is
+not a release run: the grade's top is not closed on the mended RTL.
+
+``make signoff SIGNOFF_GRADE_TOP= SIGNOFF_RUN_ARGS=--record`` ran in the
+working checkout of 97e308b, on the build folder in which every level had
+been built from the committed files on the same machine that day, so its
+build step rebuilt nothing. It left the grade's top out and said so. It
+started at 07:21 on 25 December 2026. The others lane passed all 13 of its
+steps: cle_slice.12 (1,443 s), cle_slice_b0.7 (1,421 s) and
+cle_slice_1200.6 (1,435 s), each SIGNOFF PASS, the reset check, the reset,
+fill pair and mutant cases (``case-fill-pair-level2`` 211 s,
+``case-mutants`` 294 s), and the targets and scan checks of A0's and the
+grade's slices. The tops lane passed A0's scan checks and flat timing (setup
++9.6 ps at SS, hold +10.9 ps at FF) and ran ongole_cle.9, SIGNOFF PASS with
+every check passed or not applicable (about 80 min, beside the B0 run
+below).
+
+B0's top did not run inside the lane. To land within the session, its
+sign-off run was started by hand beside ongole_cle.9 with the command that
+the lane gives it (``signoff run signoff/ongole_cle_b0.toml --record``, 8
+threads, into ongole_cle_b0.7), and ``make signoff`` was stopped once
+ongole_cle.9 had ended, before its lane reached B0. B0's flat timing (setup
++2.2 ps, hold +6.9 ps), scan checks of both levels and targets checks of
+both levels were then run by hand with the lane's targets and settings, and
+passed. A dry run (``make -n``) of the tops lane during the run rewrote the
+lane's log files and tally; the verdicts above are read from each run's
+``report.json`` and the checks' own logs.
+
+ongole_cle_b0.7 ended in SIGNOFF PASS: setup +8.1 ps, hold +6.0 ps, 155 instances changed by
+B0's ECO (0.37%), 486.4 mW. With ``--record`` the runs wrote their figures to
+``runs/signoff.csv``: the slices' power moved by the new testbench's
+activity (59.24 to 59.12 mW for cle_slice), and the tops' figures are those
+of the new layouts.
+
 Release 1.1.1: make signoff of baa2e8a
 --------------------------------------
 
