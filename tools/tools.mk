@@ -19,6 +19,9 @@ export B0_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_remap
 # The top's routed repair, a step of this binary's own, and its tree
 # builder's own skew bound of 30 ps
 TOP_LAYOUT_SETTINGS ?= POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/route_repair.tcl) TOP_CTS_ARGS="-max_skew 30"
+# The 1.2 GHz grade's top has a routed repair of its own, which closes every
+# end within reach and then brings the SLVT share back under its limit
+GRADE_ROUTE_HOOK ?= $(abspath tools/hooks/grade_route_repair.tcl)
 
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 FAKERAM_LIB    := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
