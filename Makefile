@@ -81,8 +81,8 @@ HANDOFF_B0_SDC = $(if $(filter cle_slice,$(1)),$(or $(B0_SLICE_SDC),eco/cle_slic
 HANDOFF_LAYOUT = final-slice final-top $(if $(ECO_MK),b0-slice b0-top)
 HANDOFF_VIEWS = abstract-slice sdc-slice abstract-top sdc-top \
 	$(if $(ECO_MK),b0-views-slice b0-sdc-slice b0-views-top b0-sdc-top) \
-	grade-eco-slice grade-eco-sdc-slice grade-eco-views-top grade-eco-sdc-top
-HANDOFF_LAYOUT += grade-eco-slice grade-eco-top
+	grade-eco-slice grade-eco-sdc-slice grade-abstract-top grade-sdc-top
+HANDOFF_LAYOUT += grade-eco-slice grade-gds-top
 
 # NAME=SOURCE pairs of a level: $(call handoff_files,LEVEL,RESULTS)
 # ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF
@@ -736,7 +736,6 @@ signoff-build:
 	$(MAKE) --no-print-directory grade-gds-slice
 	$(MAKE) --no-print-directory grade-eco-slice
 	$(if $(SIGNOFF_GRADE_TOP),$(MAKE) --no-print-directory grade-gds-top)
-	$(if $(SIGNOFF_GRADE_TOP),$(MAKE) --no-print-directory grade-eco-top)
 	$(if $(ECO_MK),$(MAKE) --no-print-directory b0-slice)
 	$(if $(ECO_MK),$(MAKE) --no-print-directory b0-top)
 	$(MAKE) --no-print-directory CHECK_DIR=$(SIGNOFF_CHECK_DIR) $(SIGNOFF_CHECK_DIR)/models/asap7_cells.v

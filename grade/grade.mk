@@ -9,9 +9,9 @@
 GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 GRADE = g1200
 GRADE_RESULTS = $(call FLOW_RESULTS,$(1),$(GRADE))
-# The grade's final databases: both levels after their closing ECOs
-# (variant g1200e, below)
-GRADE_FINAL_RESULTS = $(call FLOW_RESULTS,$(1),$(GRADE_ECO))
+# The grade's final databases: the slice after its closing ECO (variant
+# g1200e, below), the top as the flow leaves it
+GRADE_FINAL_RESULTS = $(call FLOW_RESULTS,$(1),$(if $(filter ongole_cle,$(1)),$(GRADE),$(GRADE_ECO)))
 
 GRADE_SLICE_NETLIST ?= $(FLOW_ROOT)/build/synth/cle_slice_1200/synth.v
 GRADE_SLICE_SDC ?= $(GRADE_DIR)/cle_slice_1200.sdc
@@ -110,11 +110,20 @@ GRADE_TOP_VT ?= RVT LVT SLVT
 # constraints already hold to 10 ps, so the sum of 14 ps is A0's. Setup keeps
 # 20 ps, since flat timing of the top counts the port budgets from another
 # mean clock arrival than the top alone.
-GRADE_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=4 FLOW_SLICE_HOLD_UNCERTAINTY_PS=
+GRADE_ROUTE_MARGINS ?= ROUTE_SETUP_MARGIN=20 ROUTE_HOLD_MARGIN=4
 # The top's four clk chains share its registers equally
 GRADE_TOP_SCAN ?= SCAN_BALANCE=1
+# The capture enables sit in the tile control's fence (grade/top_floorplan.tcl)
+GRADE_TOP_FLOORPLAN_SCRIPT = $(GRADE_DIR)/top_floorplan.tcl
+# The routed repair closes every end within reach; the repairs' SLVT cells
+# then go back to LVT, those with the most setup slack first, until the top
+# holds 24% SLVT, one point under the specification's limit, and no swap may
+# leave less than 15 ps of setup slack (grade/vt_share.tcl)
+GRADE_VT_SHARE ?= VT_SHARE_SCRIPT=$(GRADE_DIR)/vt_share.tcl VT_SHARE_TARGET=0.24 VT_SHARE_KEEP_PS=15
 GRADE_TOP_SETTINGS = SYNTH_NETLIST_FILES=$(GRADE_TOP_NETLIST) SDC_FILE=$(GRADE_TOP_SDC) SLICE_VIEWS=$(GRADE_SLICE_FINAL) \
-	"ASAP7_USE_VT=$(GRADE_TOP_VT)" $(GRADE_ROUTE_MARGINS) $(GRADE_TOP_SCAN) $(TOP_LAYOUT_SETTINGS) $(GRADE_LAYOUT_SETTINGS)
+	"ASAP7_USE_VT=$(GRADE_TOP_VT)" $(GRADE_ROUTE_MARGINS) $(GRADE_TOP_SCAN) $(TOP_LAYOUT_SETTINGS) \
+	MACRO_PLACEMENT_TCL=$(GRADE_TOP_FLOORPLAN_SCRIPT) POST_DETAIL_ROUTE_TCL=$(GRADE_ROUTE_HOOK) $(GRADE_VT_SHARE) \
+	$(GRADE_LAYOUT_SETTINGS)
 GRADE_TOP_VIEWS_SETTINGS = VIEWS_SCRIPT=$(FLOW_DIR)/scripts/write_top_views.tcl VIEWS_SOURCE=6_final $(GRADE_TOP_SETTINGS)
 
 .PHONY: grade-import-top grade-floorplan-top grade-place-top grade-cts-top grade-grt-top grade-route-top \
@@ -123,7 +132,7 @@ grade-import-top:
 	$(call flow_stage,ongole_cle,import,$(GRADE_TOP_NETLIST) $(GRADE_TOP_SDC) $(TOP_CONFIG) $(GRADE_SLICE_VIEW_FILES),do-yosys do-1_synth $(GRADE_TOP_SETTINGS),1_synth.odb,$(GRADE))
 
 grade-floorplan-top: grade-import-top
-	$(call flow_stage,ongole_cle,floorplan,$(GRADE_TOP_STAMPS)_import $(TOP_FLOORPLAN),do-floorplan $(GRADE_TOP_SETTINGS),2_floorplan.odb,$(GRADE))
+	$(call flow_stage,ongole_cle,floorplan,$(GRADE_TOP_STAMPS)_import $(TOP_FLOORPLAN) $(GRADE_TOP_FLOORPLAN_SCRIPT),do-floorplan $(GRADE_TOP_SETTINGS),2_floorplan.odb,$(GRADE))
 
 grade-place-top: grade-floorplan-top
 	$(call flow_stage,ongole_cle,place,$(GRADE_TOP_STAMPS)_floorplan $(TOP_CONFIG) $(PLACE_SCRIPTS),do-place $(GRADE_TOP_SETTINGS),3_place.odb,$(GRADE))
@@ -135,7 +144,7 @@ grade-grt-top: grade-cts-top
 	$(call flow_stage,ongole_cle,grt,$(GRADE_TOP_STAMPS)_cts $(TOP_CONFIG) $(TOP_GRT_SCRIPTS),do-5_1_grt $(GRADE_TOP_SETTINGS),5_1_grt.odb,$(GRADE))
 
 grade-route-top: grade-grt-top
-	$(call flow_stage,ongole_cle,route,$(GRADE_TOP_STAMPS)_grt $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(GRADE_TOP_SETTINGS),5_route.odb,$(GRADE))
+	$(call flow_stage,ongole_cle,route,$(GRADE_TOP_STAMPS)_grt $(TOP_CONFIG) $(GRADE_ROUTE_HOOK) $(GRADE_DIR)/vt_share.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(GRADE_TOP_SETTINGS),5_route.odb,$(GRADE))
 
 grade-final-top: grade-route-top
 	$(call flow_stage,ongole_cle,final,$(GRADE_TOP_STAMPS)_route $(TOP_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(GRADE_TOP_SETTINGS),6_final.def,$(GRADE))
@@ -153,7 +162,9 @@ grade-sdc-top: grade-final-top
 	$(call flow_stage,ongole_cle,sdc_shift,$(GRADE_TOP_STAMPS)_final $(GRADE_TOP_SDC) $(MODES_SCRIPT) $(GRADE_SLICE_VIEW_FILES),$(call modes_settings,shift) $(GRADE_TOP_SETTINGS),ongole_cle_shift.sdc,$(GRADE))
 
 # Closing ECO of the routed top
-# eco/b0_eco.tcl on the grade's routed top, into the variant g1200e: it adds
+# Outside the build: the top's flow now closes on its own (runs/crossing.rst),
+# and these targets stay for the layout of release 1.1.1, whose top they
+# closed. eco/b0_eco.tcl on the grade's routed top, into the variant g1200e: it adds
 # and resizes cells in free sites only, reroutes the nets it touched and
 # leaves the tree as it is. The routed repair's quick extraction and its one
 # session of both corners saw ends as met that sign-off's own extraction,
@@ -280,7 +291,7 @@ GRADE_PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle_1200.4
 .PHONY: grade-physical-figures
 grade-physical-figures:
 	$(MAKE) --no-print-directory physical-figures PHYSICAL_SLICE_RUN=$(GRADE_PHYSICAL_SLICE_RUN) \
-	  PHYSICAL_TOP_RUN=$(GRADE_PHYSICAL_TOP_RUN) PHYSICAL_TOP_DB=$(GRADE_ECO_TOP)/6_final.odb \
+	  PHYSICAL_TOP_RUN=$(GRADE_PHYSICAL_TOP_RUN) PHYSICAL_TOP_DB=$(GRADE_TOP)/6_final.odb \
 	  PHYSICAL_SLICE_LEF=$(GRADE_SLICE_FINAL)/cle_slice.lef PHYSICAL_SDC=$(GRADE_TOP_SDC) \
 	  PHYSICAL_DIR=$(CHECK_DIR)/physical_1200 PHYSICAL_TABLES=doc/physical_figures_1200.rst
 
@@ -294,11 +305,11 @@ GRADE_NOTE_TOP_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle_1200.4
 grade-note:
 	python3 $(GRADE_DIR)/g1200_note.py --target grade-note --out $(FLOW_ROOT)/doc/g1200_changes_list.rst \
 	  --level cle_slice $(call FLOW_RESULTS,cle_slice) $(GRADE_SLICE_FINAL) $(GRADE_NOTE_SLICE_A0_RUN) $(GRADE_NOTE_SLICE_RUN) \
-	  --level ongole_cle $(call FLOW_RESULTS,ongole_cle) $(GRADE_ECO_TOP) $(GRADE_NOTE_TOP_A0_RUN) $(GRADE_NOTE_TOP_RUN)
+	  --level ongole_cle $(call FLOW_RESULTS,ongole_cle) $(GRADE_TOP) $(GRADE_NOTE_TOP_A0_RUN) $(GRADE_NOTE_TOP_RUN)
 
 # Picture of the grade's final top
 .PHONY: grade-image-top
 grade-image-top:
-	IMAGE_DEF=$(GRADE_ECO_TOP)/6_final.def IMAGE_LEFS=$(GRADE_TOP)/3_place.lefs \
+	IMAGE_DEF=$(GRADE_TOP)/6_final.def IMAGE_LEFS=$(GRADE_TOP)/3_place.lefs \
 	IMAGE_FILE=$(FLOW_BUILD)/ongole_cle_1200_final.png IMAGE_WIDTH=1600 IMAGE_NETS=1 QT_QPA_PLATFORM=offscreen \
 	$(FLOW_VIEWER) -no_init -no_splash -exit $(FLOW_DIR)/scripts/save_image.tcl

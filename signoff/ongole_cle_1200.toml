@@ -5,8 +5,8 @@ patience = 3
 
 [vars]
 a0 = "build/flow/ongole_cle/results/asap7/ongole_cle/base"
-# The closing ECO's database (grade/grade.mk, grade-eco-top)
-results = "build/flow/ongole_cle/results/asap7/ongole_cle/g1200e"
+# The flow's routed top (grade/grade.mk, grade-gds-top)
+results = "build/flow/ongole_cle/results/asap7/ongole_cle/g1200"
 # The grade's slice: its own run (signoff/cle_slice_1200.toml) judges this GDS
 slice = "build/flow/cle_slice/results/asap7/cle_slice/g1200e"
 
