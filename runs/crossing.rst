@@ -161,5 +161,33 @@ The grade's top
      - The flow of commit c7a2f24
      - flow: placement +4.7, finish -38.9 (corr_ready into the output
        FIFO's correlation data). The closing ECO stopped on its rule:
-       setup -67.8, 161 endpoints
-     - Open: the grade's top is not closed on the mended RTL.
+       setup -67.8, 161 endpoints. Sign-off of the flow's top: setup
+       -36.6 (97 endpoints), hold -3.2 (46)
+     - The routed repair judged the worst ends out of reach and stopped
+       after 15 resized cells, which left the interpolator's paths open
+       too. The port threshold swap and the ECO made hold worse (-14.6,
+       422 endpoints) and left setup as it was.
+   * - g-3
+     - The routed repair closes every end within reach and keeps any round
+       that gains
+     - Sign-off: setup -35.2 (48 endpoints), hold -3.8 (59)
+     - The interpolator's ends fell to -22.6. ``feat_valid`` into the
+       columns' ``capture_open`` registers missed by 35.2: the capture
+       fence put each one beside its column's clock gate, up to 650 um from
+       the pin, on a path that has the period less the 410 ps budget and
+       the tree's derate.
+   * - g-4
+     - And the capture enables in the tile control's fence
+       (``grade/top_floorplan.tcl``)
+     - flow: routed before repair +23.2. Sign-off: slack 36 of 36 (setup
+       +10.8, hold +0.2), electrical passed. SLVT 26.5%
+     - The distance now lies on the path from each enable register to its
+       clock gate, which has the whole period. The repairs' SLVT cells
+       break the 25% limit.
+   * - g-5
+     - And SLVT cells back to LVT, the most setup slack first, to 24%
+       (``grade/vt_share.tcl``; commit 0516c3c)
+     - 1,084 cells swapped. Sign-off: slack 36 of 36 (setup +10.8, hold
+       +0.2). Flat timing: setup +14.1 (SS), hold +3.5 (FF). Scan passes 5
+       chains. SLVT 24.0%, hold buffers 5.57%
+     - Kept; the grade's top, without a closing ECO.
