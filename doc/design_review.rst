@@ -372,7 +372,7 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
      - ``make check-targets`` on every trial (``runs/g1200.rst``)
      - closed at 7.46% (6,156 buffers) after the closing ECO of b85ab9d; the
        routed trial with A0's margins took 8.37% and was stopped, and swaps
-       up to 20 ps at the ports took 8.00% (g1200-eco-9)
+       up to 20 ps at the ports took 8.00% (g1200-eco-9); on the mended RTL the top closes without the ECO at 5.57% (R-5)
    * - G-5
      - At 0.833 ns the port registers must lie within 41.6 ps of the mean
        clock arrival; A0's top had them within 38.8 ps of a 45 ps limit.
@@ -380,7 +380,8 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
      - The grade keeps A0's tree settings and checks the window on every
        tree trial.
      - The clocks check of sign-off
-     - closed in ongole_cle_1200.3: 34.1, 27.7 and 25.0 ps at SS, TT and FF
+     - closed in ongole_cle_1200.3: 34.1, 27.7 and 25.0 ps at SS, TT and FF;
+       on the mended RTL 34.1, 18.9 and 15.4 ps (ongole_cle_1200.6)
    * - G-6
      - Flat timing of the top counted the port budgets from the mean of all
        42,088 registers, the slices' too, while the specification counts
@@ -409,7 +410,9 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
      - Sign-off slack of every ECO trial (``runs/g1200.rst``)
      - closed in sign-off's slack: setup +2.4 ps and hold +0.7 ps in every
        mode and corner (g1200-eco-13); g1200-eco-3, whose netlist no commit
-       rebuilds, had +6.2 and +8.0
+       rebuilds, had +6.2 and +8.0. On the mended RTL the routed repair closes
+       the ports without the swaps or the ECO, with 10.8 ps of setup and
+       0.2 ps of hold at sign-off (R-5)
    * - G-8
      - The closing ECO times both corners in one session, where the port
        budgets count from the register that suits both corners, not from
@@ -429,7 +432,8 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
      - closed in trial g1200-eco-14 (091a898) and in make signoff of
        69e8974: flat timing passes with setup +2.59 ps at SS (it missed by
        1.20 ps on two feature inputs of column 7 in g1200-eco-13);
-       ongole_cle_1200.4 passes with setup +2.4 ps and hold +0.7 ps
+       ongole_cle_1200.4 passes with setup +2.4 ps and hold +0.7 ps; the
+       ECO and the swaps are left out of the build since R-5
    * - G-9
      - The grade's routed slice has no repair of transition after routing.
        One net, a full adder's SN output into an INVx4, reached 120.5 ps
@@ -475,11 +479,10 @@ comes from runs of both fill pair cases on release 1.1.1's candidate.
 Register crossing and core reset distribution
 ---------------------------------------------
 
-R-1 to R-4 were found after release 1.1.1, R-1 to R-3 by review of the
-RTL, constraints and sign-off flow against the specification and R-4 by the
-layout runs of their mend (``runs/crossing.rst``). The top levels of A0 and
-B0 were laid out again on the mended RTL; the grade's top is not yet closed
-on it.
+R-1 to R-5 were found after release 1.1.1, R-1 to R-3 by review of the
+RTL, constraints and sign-off flow against the specification and R-4 and R-5
+by the layout runs of their mend (``runs/crossing.rst``). The top levels of
+A0, B0 and the grade were laid out again on the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +551,26 @@ on it.
      - the flow's constraints after placement (``3_place.sdc``)
      - passes: the exception stands in the A0 top's ``3_place.sdc`` of
        commit 97e308b
+   * - R-5
+     - The grade's top, laid out again on the mended RTL, missed setup at
+       sign-off by 36.6 ps on 97 ends. The capture fence put each column's
+       ``capture_open`` register beside its clock gate, up to 650 um from
+       ``feat_valid``'s pin, on a port path that has 0.833 ns less the
+       410 ps budget and the tree's derate (-35.2 ps). The routed repair
+       judged those ends out of reach and stopped, which left interpolator
+       paths open too (-22.6 ps). A repair that went on used 26.5% SLVT.
+     - serious
+     - The grade's floorplan moves the eight enable registers into the
+       tile control's fence, so that the distance lies on the path from
+       each register to its gate. The grade's routed repair closes every
+       end within reach, and ``grade/vt_share.tcl`` swaps the SLVT cells with
+       the most setup slack to LVT until the top holds 24%. The closing ECO
+       is left out of the build.
+     - sign-off of the grade's top; ``make check-targets`` and
+       ``make check-flat-timing`` of the grade in ``make signoff``
+     - passes: ongole_cle_1200.6 of make signoff of 97a207e, SIGNOFF PASS
+       (setup +10.8 ps, hold +0.2 ps); flat timing setup +14.1 ps at SS and
+       hold +3.5 ps at FF; 24.0% SLVT, hold buffers 5.57%
 
 Derivative in two rows of four
 ------------------------------

@@ -13,9 +13,8 @@ views under ``build/handoff/G1200``.
 .. image:: images/ongole_cle_1200_routed.png
    :width: 800
 
-The grade's routed top after its closing ECO, drawn by ``make
-grade-image-top`` from a24dbc5's database. The threshold mixes of 69e8974
-change the threshold of cells only, so the geometry is the same.
+The grade's routed top, drawn by ``make grade-image-top`` from the database
+that the make signoff run of 97a207e judged (ongole_cle_1200.6).
 
 The tables in this note are written by ``make grade-note`` into
 ``doc/g1200_changes_list.rst`` from the A0 and grade netlists and the sign-off
@@ -25,11 +24,11 @@ runs below. Do not edit them by hand.
    :start-after: .. g1200-note runs begins
    :end-before: .. g1200-note runs ends
 
-Both grade runs, cle_slice_1200.4 and ongole_cle_1200.4 of the make signoff
-run of 69e8974, end in SIGNOFF PASS, and the project's checks of the grade
+Both grade runs, cle_slice_1200.7 and ongole_cle_1200.6 of the make signoff
+run of 97a207e, end in SIGNOFF PASS, and the project's checks of the grade
 (flat timing of the top with its eight slices, scan shift and the targets)
-pass in the same run. The grade is signed off in release 1.1
-(``runs/make_signoff.rst``).
+pass in the same run. The grade is signed off in release 1.1.2 on the
+register crossing's mended RTL (``runs/make_signoff.rst``).
 
 RTL and cycles
 --------------
@@ -58,26 +57,24 @@ The slice closes in the flow, and a closing ECO on its routed database
 adds one buffer for a net that sign-off found 0.5 ps over the 120 ps
 transition limit.
 
-The top closes in five steps. The routed repair keeps 20 ps of setup and
-4 ps of hold in hand. The input ports' delay cells are then swapped for SLVT
-cells of the same footprint, 821 of them, until every port has 15 ps of
-setup at SS timed alone. A closing ECO on the routed database pads hold to
-2 ps with SLVT buffers and keeps 20 ps of setup in its own view, adding 239
-cells and resizing 26, with no cell moved and the tree untouched. Then the
-ports still short of 8 ps at SS get one more swap, which is taken back where
-hold at FF falls under 6 ps (one of eight swaps stays). Last, each port
-still short of 8 ps gets the mix of RVT, LVT and SLVT over its chain of
-delay cells with the largest margin over 8 ps of setup at SS and 8 ps of
-hold at FF, each timed at its corner alone: 24 cells on seven ports change
-threshold, and the feature inputs of column 7 go from 3 to 5 ps of setup at
-SS to 11 to 12 ps, keeping 11 ps of hold at FF in the flow's extraction.
+The top closes in the flow, without a closing ECO. Its floorplan puts the
+eight ``capture_open`` registers, which enable the feature columns' clock
+gates, in the tile control's fence at the south centre
+(``grade/top_floorplan.tcl``). ``feat_valid`` then reaches them over a short
+path, and the up to 650 um to a column's gate lie on the path from the
+register to the gate, which has the whole period. The routed repair keeps
+20 ps of setup and 4 ps of hold in hand, and closes every end within its
+reach even where it cannot close the worst. Its SLVT cells with the most
+setup slack then go back to the LVT cells of the same footprint, which keeps
+every wire, until the top holds 24% SLVT (``grade/vt_share.tcl``; 1,084 cells,
+none of them with less than 30 ps of slack). The closing ECO and the input
+ports' threshold swaps that closed release 1.1.1's top stay in
+``grade/grade.mk``, outside the build.
 
 An input delay gets no common-path credit, so each port path at the top
 pays the derate on both clock paths, and the window between setup at SS and
-hold at FF is a few picoseconds wide on the feature inputs of column 7. An
-SLVT delay cell slows less from FF to SS than an RVT one, so it buys hold at
-FF for less setup at SS, and a chain's first cell, which drives the wire
-from the pin, gains most from SLVT at SS (``runs/g1200.rst``).
+hold at FF is a few picoseconds wide on the feature inputs
+(``runs/crossing.rst``).
 
 .. include:: g1200_changes_list.rst
    :start-after: .. g1200-note timing begins
@@ -88,9 +85,8 @@ Threshold voltages and hold buffers
 
 A0 uses RVT and LVT cells only. The grade's slice closes without SLVT cells.
 The top's repairs may use SLVT, and they place it on the paths that they
-repair, and the input ports' delay cells and the closing ECO's buffers are
-SLVT. The top's SLVT share stays below the specification's 25%, and its hold
-buffers below 8% of the cell area.
+repair. The SLVT share script then takes the top back to 24%, under the
+specification's 25%, and its hold buffers stay below 8% of the cell area.
 
 .. include:: g1200_changes_list.rst
    :start-after: .. g1200-note mix begins
@@ -110,8 +106,9 @@ delay and the port-register window are in the table below and in
 Placement and area
 ------------------
 
-The floorplans are A0's. The top's four ``clk`` scan chains take equal shares
-of its registers, so its placement differs from A0's. The slice's
+The floorplans are A0's, but the top's fence of the tile control also holds
+the eight capture enables. The top's four ``clk`` scan chains take equal
+shares of its registers, so its placement differs from A0's. The slice's
 utilization rises above the outline's basis of 48%, because synthesis at
 0.833 ns adds cells and the repairs at the shorter period add buffers and
 sizes.

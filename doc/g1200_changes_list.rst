@@ -1,14 +1,14 @@
 .. Written by make grade-note from grade/g1200_note.py. Do not edit it by hand, edit the
    script or its inputs and run make grade-note again. Inputs (SHA-256, first 12 digits):
 
-   5485fd4efbcd  build/signoff-runs/cle_slice.10/report.json
+   89e22e27e0b9  build/signoff-runs/cle_slice.13/report.json
    928ffb2cc5ee  build/flow/cle_slice/results/asap7/cle_slice/base/6_final.v
-   471165a3a9a0  build/signoff-runs/cle_slice_1200.4/report.json
+   0e8caf9b5c56  build/signoff-runs/cle_slice_1200.7/report.json
    d46d925d8608  build/flow/cle_slice/results/asap7/cle_slice/g1200e/6_final.v
-   603fcbebd65a  build/signoff-runs/ongole_cle.7/report.json
-   2e4101b5596d  build/flow/ongole_cle/results/asap7/ongole_cle/base/6_final.v
-   082e3b5a535d  build/signoff-runs/ongole_cle_1200.4/report.json
-   12b8f857dbed  build/flow/ongole_cle/results/asap7/ongole_cle/g1200e/6_final.v
+   eee02d72ca83  build/signoff-runs/ongole_cle.10/report.json
+   f8d8c43d153d  build/flow/ongole_cle/results/asap7/ongole_cle/base/6_final.v
+   0c5abcf6b9ee  build/signoff-runs/ongole_cle_1200.6/report.json
+   83f43912f109  build/flow/ongole_cle/results/asap7/ongole_cle/g1200/6_final.v
 
 .. g1200-note runs begins
 
@@ -21,19 +21,19 @@
      - Verdict
    * - ``cle_slice``
      - A0
-     - cle_slice.10
+     - cle_slice.13
      - PASS
    * - ``cle_slice``
      - 1.2 GHz grade
-     - cle_slice_1200.4
+     - cle_slice_1200.7
      - PASS
    * - ``ongole_cle``
      - A0
-     - ongole_cle.7
+     - ongole_cle.10
      - PASS
    * - ``ongole_cle``
      - 1.2 GHz grade
-     - ongole_cle_1200.4
+     - ongole_cle_1200.6
      - PASS
 
 .. g1200-note runs ends
@@ -98,37 +98,37 @@
      - 833.0
      - -76.0
    * - Setup slack, func mode at SS (ps)
-     - +12.9
-     - +2.4
-     - -10.5
+     - +9.0
+     - +10.8
+     - +1.8
    * - Setup slack, func mode at TT (ps)
-     - +140.5
-     - +124.7
-     - -15.8
+     - +143.9
+     - +113.2
+     - -30.7
    * - Setup slack, func mode at FF (ps)
-     - +212.6
-     - +178.0
-     - -34.6
+     - +207.9
+     - +167.3
+     - -40.6
    * - Setup slack, worst of every mode and corner (ps)
-     - +12.9
-     - +2.4
-     - -10.5
+     - +9.0
+     - +10.8
+     - +1.8
    * - Hold slack, func mode at SS (ps)
-     - +33.0
-     - +26.3
-     - -6.7
+     - +34.1
+     - +26.7
+     - -7.4
    * - Hold slack, func mode at TT (ps)
-     - +19.8
-     - +15.7
-     - -4.1
+     - +21.3
+     - +13.4
+     - -7.9
    * - Hold slack, func mode at FF (ps)
-     - +13.4
-     - +0.7
-     - -12.7
+     - +10.3
+     - +0.2
+     - -10.1
    * - Hold slack, worst of every mode and corner (ps)
-     - +13.4
-     - +0.7
-     - -12.7
+     - +10.3
+     - +0.2
+     - -10.1
 
 .. g1200-note timing ends
 
@@ -176,41 +176,41 @@
      - 1.2 GHz grade
      - Change
    * - Insertion delay of clk at SS (ps)
-     - 869.0
-     - 842.3
-     - -26.7
+     - 845.1
+     - 829.0
+     - -16.1
    * - Insertion delay of clk at TT (ps)
-     - 623.8
-     - 598.1
-     - -25.7
+     - 609.2
+     - 596.6
+     - -12.6
    * - Insertion delay of clk at FF (ps)
-     - 481.7
-     - 456.8
-     - -24.9
+     - 472.2
+     - 462.2
+     - -10.0
    * - Insertion delay of hclk at SS (ps)
-     - 187.4
-     - 185.7
+     - 184.1
+     - 182.4
      - -1.7
    * - Insertion delay of hclk at TT (ps)
-     - 136.7
-     - 136.2
-     - -0.5
+     - 134.3
+     - 133.1
+     - -1.2
    * - Insertion delay of hclk at FF (ps)
-     - 107.1
-     - 107.1
-     - 0.0
+     - 105.3
+     - 104.4
+     - -0.9
    * - Clock skew (ps)
-     - 79.3
-     - 85.5
-     - +6.2
+     - 79.1
+     - 87.4
+     - +8.3
    * - Port skew (ps)
-     - 38.8
+     - 43.4
      - 34.1
-     - -4.7
+     - -9.3
    * - Clock slew (ps)
-     - 39.0
-     - 39.9
-     - +0.9
+     - 38.2
+     - 39.4
+     - +1.2
 
 .. g1200-note clock ends
 
@@ -258,25 +258,25 @@
      - 1.2 GHz grade
      - Change
    * - RVT cells
-     - 28,799 (72.0%)
-     - 29,718 (69.5%)
-     - +919 (share -2.4 points)
+     - 28,119 (67.7%)
+     - 29,074 (65.7%)
+     - +955 (share -2.0 points)
    * - LVT cells
-     - 11,221 (28.0%)
-     - 6,283 (14.7%)
-     - -4,938 (share -13.3 points)
+     - 13,428 (32.3%)
+     - 4,544 (10.3%)
+     - -8,884 (share -22.0 points)
    * - SLVT cells
      - 0 (0.0%)
-     - 6,739 (15.8%)
-     - +6,739 (share +15.8 points)
+     - 10,616 (24.0%)
+     - +10,616 (share +24.0 points)
    * - Logic cells
-     - 40,020
-     - 42,740
-     - +2,720 (+6.8%)
+     - 41,547
+     - 44,234
+     - +2,687 (+6.5%)
    * - Hold buffers
-     - 5,308 (13.3%)
-     - 6,156 (14.4%)
-     - +848 (share +1.1 points)
+     - 5,361 (12.9%)
+     - 4,792 (10.8%)
+     - -569 (share -2.1 points)
    * - Macros and blocks, not counted above
      - 8
      - 8
@@ -328,29 +328,29 @@
      - 1.2 GHz grade
      - Change
    * - Synthesized cells
-     - 22,485
-     - 22,222
-     - -263 (-1.2%)
+     - 22,484
+     - 22,631
+     - +147 (+0.65%)
    * - Placed cells
-     - 40,020
-     - 42,740
-     - +2,720 (+6.8%)
+     - 41,547
+     - 44,234
+     - +2,687 (+6.5%)
    * - Standard cell area (µm²)
-     - 5,839.7
-     - 5,977.2
-     - +137.5 (+2.4%)
+     - 6,004.0
+     - 6,339.5
+     - +335.5 (+5.6%)
    * - Utilisation (%)
-     - 75.3
      - 75.4
+     - 75.5
      - +0.1
    * - Wire length (µm)
-     - 605,077
-     - 591,050
-     - -14,027 (-2.3%)
+     - 660,438
+     - 661,492
+     - +1,054 (+0.16%)
    * - Vias
-     - 385,251
-     - 390,494
-     - +5,243 (+1.4%)
+     - 425,111
+     - 436,004
+     - +10,893 (+2.6%)
 
 .. g1200-note area ends
 
@@ -365,33 +365,33 @@
      - 1.2 GHz grade
      - Change
    * - Total power (mW)
-     - 59.24
-     - 65.37
-     - +6.13 (+10.3%)
+     - 59.12
+     - 65.44
+     - +6.32 (+10.7%)
    * - Internal power (mW)
-     - 29.25
-     - 32.50
-     - +3.25 (+11.1%)
+     - 29.20
+     - 32.52
+     - +3.32 (+11.4%)
    * - Switching power (mW)
-     - 4.94
-     - 5.67
-     - +0.73 (+14.8%)
+     - 4.87
+     - 5.71
+     - +0.84 (+17.2%)
    * - Clock power (mW)
      - 1.99
      - 2.49
      - +0.50 (+25.2%)
    * - Macro power (mW)
-     - 49.21
+     - 49.20
      - 53.57
-     - +4.36 (+8.9%)
+     - +4.37 (+8.9%)
    * - Leakage power (µW)
-     - 1,043.1
+     - 1,043.2
      - 1,047.9
-     - +4.8 (+0.46%)
+     - +4.7 (+0.45%)
    * - IR drop (mV)
-     - 1.57
+     - 1.56
      - 1.59
-     - +0.02
+     - +0.03
    * - IR drop, share of the supply (%)
      - 0.22
      - 0.23
@@ -406,33 +406,33 @@
      - 1.2 GHz grade
      - Change
    * - Total power (mW)
-     - 486.96
-     - 536.98
-     - +50.02 (+10.3%)
+     - 486.41
+     - 539.07
+     - +52.66 (+10.8%)
    * - Internal power (mW)
-     - 7.69
-     - 8.31
-     - +0.62 (+8.1%)
+     - 7.55
+     - 8.94
+     - +1.39 (+18.4%)
    * - Switching power (mW)
-     - 5.35
-     - 5.58
-     - +0.23 (+4.3%)
+     - 5.88
+     - 6.42
+     - +0.54 (+9.2%)
    * - Clock power (mW)
-     - 3.56
-     - 3.59
-     - +0.03 (+0.84%)
+     - 3.09
+     - 3.62
+     - +0.53 (+17.2%)
    * - Macro power (mW)
-     - 473.90
-     - 522.99
-     - +49.09 (+10.4%)
+     - 472.96
+     - 523.52
+     - +50.56 (+10.7%)
    * - Leakage power (µW)
-     - 21.2
-     - 98.6
-     - +77.4 (+365.2%)
+     - 24.5
+     - 176.8
+     - +152.3 (+620.5%)
    * - IR drop (mV)
-     - 8.13
-     - 8.97
-     - +0.84
+     - 8.12
+     - 8.98
+     - +0.86
    * - IR drop, share of the supply (%)
      - 1.16
      - 1.28

@@ -320,10 +320,10 @@ is committed.
      - A0 and B0
 
 The 1.2 GHz speed grade goes to ``build/handoff/G1200/LEVEL`` with the same
-files but the B0 ones, written from the grade's layout (both levels after
-their closing ECOs) and its constraints, and with ``LEVEL_1200.sdc`` in place
-of ``LEVEL.sdc``. Run its layout first with ``make grade-gds-slice
-grade-eco-slice grade-gds-top grade-eco-top``.
+files but the B0 ones, written from the grade's layout (the slice after its
+closing ECO, the top as the flow leaves it) and its constraints, and with
+``LEVEL_1200.sdc`` in place of ``LEVEL.sdc``. Run its layout first with
+``make grade-gds-slice grade-eco-slice grade-gds-top``.
 
 In B0 every view is written from the B0 layout, and the mode constraints from
 ``LEVEL_b0.sdc``. You need the top's views for the SoC, and the slice's for
@@ -346,17 +346,11 @@ the mean clock arrival at every corner.
 
 The grade's clock tree is built with A0's tree builder settings. Balance the
 chip's tree to the grade's mean over all registers, as *Clock pins and
-insertion delay* gives it for A0: 847.2, 612.9 and 476.6 ps at SS, TT and FF.
-These figures are those of the grade's layout of release 1.1.1, on the RTL
-before the register crossing's mend; the grade's top has not yet been laid
-out again on the mended RTL. A0's layout of the mended RTL has a mean of
-828.2, 605.2 and 475.4 ps over all registers and 845.1 ps over the top's own
-registers at SS (the table above), against the grade's 842.2 ps over the
-top's own, so the two no longer lie within 4 ps of each other. The port
-budgets in nanoseconds are A0's. The table is written by ``make
-grade-physical-figures`` from sign-off runs ongole_cle_1200.4 and
-cle_slice_1200.4 of the make signoff run of 69e8974; its figures equal those
-from ongole_cle_1200.3 and cle_slice_1200.3.
+insertion delay* gives it for A0: 827.6, 602.2 and 471.5 ps at SS, TT and FF,
+within 4 ps of A0's 828.2, 605.2 and 475.4 ps. Over the top's own registers
+the grade's mean at SS is 828.9 ps against A0's 845.1 ps. The table is
+written by ``make grade-physical-figures`` from sign-off runs
+ongole_cle_1200.6 and cle_slice_1200.7 of the make signoff run of 97a207e.
 
 .. include:: physical_figures_1200.rst
    :start-after: .. figures: insertion-delay

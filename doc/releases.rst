@@ -5,6 +5,41 @@ Each release of Ongole-CLE below names its release commit and the ``make
 signoff`` run that signs it off, the newest first. ``runs/make_signoff.rst``
 records those runs, and the README gives the figures of the current release.
 
+Release 1.1.2: the register crossing's mend
+-------------------------------------------
+
+Release 1.1.2 mends the register crossing. An access after an abandoned
+register handshake could complete on that handshake's acknowledge, so a read
+returned another register's value and a write completed without acting. The
+AHB-Lite interface now waits 16 ``hclk`` cycles after a fabric reset or a
+core reset ends a waiting access, and then for the synchronized acknowledge
+to be low. The register file takes a copy of the core reset that no timing
+exception names, the exception from ``settled`` has a true reason and two
+assertions, the flow keeps that exception through the scan swap, and ``make
+signoff`` runs the targets check on B0 (``doc/design_review.rst``, R-1 to
+R-5). The tops of A0, B0 and the 1.2 GHz grade were laid out again; the
+slices did not change. The grade's top closes in the flow, with its capture
+enables in the tile control's fence, a routed repair that closes every end
+within reach and an SLVT share script, and no longer needs its closing ECO.
+
+One ``make signoff SIGNOFF_RUN_ARGS=--record`` of commit 97a207e ended in
+SIGNOFF PASS for cle_slice.13, ongole_cle.10, cle_slice_b0.8,
+ongole_cle_b0.8, cle_slice_1200.7 and ongole_cle_1200.6, and every project
+check that it calls passed (``runs/make_signoff.rst``). It ran on the build
+folder of the working checkout; a clean rebuild of 97a207e on an empty build
+folder gave byte-identical netlists, DEF, SPEF and constraints at every
+level. The release commit is the one that adds this section; the commits
+after 97a207e change documents, generated tables and the grade's picture
+only. ``tb/pending`` holds only the derivative's rows.
+
+* A0 and B0: the figures of ``runs/signoff.csv`` are those of the layouts of
+  97e308b (A0 top setup +9.0 ps, hold +10.3 ps; B0 top +8.1 ps and +6.0 ps,
+  155 instances changed, 0.37%).
+* The grade's top, ongole_cle_1200.6: setup +10.8 ps and hold +0.2 ps in
+  every mode and corner, port registers within 34.1 ps of the mean, 539 mW
+  with its eight slices; flat timing setup +14.1 ps at SS and hold +3.5 ps
+  at FF; 24.0% SLVT and hold buffers 5.57% of its cell area.
+
 Release 1.1.1
 -------------
 

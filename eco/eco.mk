@@ -171,10 +171,10 @@ B0_NOTE_SLICE_A0_RESULTS ?= $(B0_SLICE_A0)
 B0_NOTE_SLICE_B0_RESULTS ?= $(B0_SLICE)
 B0_NOTE_TOP_A0_RESULTS ?= $(B0_TOP_A0)
 B0_NOTE_TOP_B0_RESULTS ?= $(B0_TOP)
-B0_NOTE_SLICE_A0_RUN ?= $(B0_NOTE_RUNS)/cle_slice.6
-B0_NOTE_SLICE_B0_RUN ?= $(B0_NOTE_RUNS)/cle_slice_b0.1
-B0_NOTE_TOP_A0_RUN ?= $(B0_NOTE_RUNS)/ongole_cle.3
-B0_NOTE_TOP_B0_RUN ?= $(B0_NOTE_RUNS)/ongole_cle_b0.1
+B0_NOTE_SLICE_A0_RUN ?= $(B0_NOTE_RUNS)/cle_slice.13
+B0_NOTE_SLICE_B0_RUN ?= $(B0_NOTE_RUNS)/cle_slice_b0.8
+B0_NOTE_TOP_A0_RUN ?= $(B0_NOTE_RUNS)/ongole_cle.10
+B0_NOTE_TOP_B0_RUN ?= $(B0_NOTE_RUNS)/ongole_cle_b0.8
 B0_NOTE ?= $(FLOW_ROOT)/doc/b0_changes_list.rst
 
 .PHONY: b0-note

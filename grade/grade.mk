@@ -286,8 +286,8 @@ grade-report-stage:
 
 # Figures for chip-level layout of the grade, as make physical-figures writes
 # A0's, from the grade's sign-off runs and its final top
-GRADE_PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice_1200.4
-GRADE_PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle_1200.4
+GRADE_PHYSICAL_SLICE_RUN ?= build/signoff-runs/cle_slice_1200.7
+GRADE_PHYSICAL_TOP_RUN ?= build/signoff-runs/ongole_cle_1200.6
 .PHONY: grade-physical-figures
 grade-physical-figures:
 	$(MAKE) --no-print-directory physical-figures PHYSICAL_SLICE_RUN=$(GRADE_PHYSICAL_SLICE_RUN) \
@@ -297,10 +297,10 @@ grade-physical-figures:
 
 # Note of the grade against A0, from named sign-off runs of both
 GRADE_NOTE_RUNS ?= build/signoff-runs
-GRADE_NOTE_SLICE_A0_RUN ?= $(GRADE_NOTE_RUNS)/cle_slice.10
-GRADE_NOTE_TOP_A0_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle.7
-GRADE_NOTE_SLICE_RUN ?= $(GRADE_NOTE_RUNS)/cle_slice_1200.4
-GRADE_NOTE_TOP_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle_1200.4
+GRADE_NOTE_SLICE_A0_RUN ?= $(GRADE_NOTE_RUNS)/cle_slice.13
+GRADE_NOTE_TOP_A0_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle.10
+GRADE_NOTE_SLICE_RUN ?= $(GRADE_NOTE_RUNS)/cle_slice_1200.7
+GRADE_NOTE_TOP_RUN ?= $(GRADE_NOTE_RUNS)/ongole_cle_1200.6
 .PHONY: grade-note
 grade-note:
 	python3 $(GRADE_DIR)/g1200_note.py --target grade-note --out $(FLOW_ROOT)/doc/g1200_changes_list.rst \

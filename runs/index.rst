@@ -552,6 +552,42 @@ flow's own reports. WNS and hold are at SS and FF, in ps.
      - 0
      - 0
      - 4,795
+   * - g-2 to g-5
+     - grade top on the crossing's mended RTL (runs/crossing.rst)
+     - sign-off's slack checks
+     - -36.6 (g-2) to +10.8 (g-5)
+     - -1.67 ns (g-2) to 0
+     - -3.2 (g-2) to +0.2 (g-5)
+     - 0
+     - 0
+     - 6,340 (g-5)
+   * - cle_slice.13, ongole_cle.10
+     - A0 (make signoff of 97a207e, release 1.1.2; the layouts of 97e308b)
+     - sign-off, SIGNOFF PASS; flat timing pass
+     - +18.2 / +9.0 (flat +9.6)
+     - 0
+     - +6.9 / +10.3
+     - 0
+     - 0
+     - 4,315 / 6,004
+   * - cle_slice_b0.8, ongole_cle_b0.8
+     - B0 (make signoff of 97a207e)
+     - sign-off, SIGNOFF PASS; flat timing pass
+     - +18.7 / +8.1 (flat +2.2)
+     - 0
+     - +6.5 / +6.0
+     - 0
+     - 0
+     - 4,316 / 6,009
+   * - cle_slice_1200.7, ongole_cle_1200.6
+     - grade (make signoff of 97a207e; the top of g-5)
+     - sign-off, SIGNOFF PASS; flat timing pass
+     - +23.8 / +10.8 (flat +14.1)
+     - 0
+     - +8.9 / +0.2
+     - 0
+     - 0
+     - 4,795 / 6,340
 
 Records: place-1.rst, cle_slice.rst, ongole_cle.rst, b0.rst, g1200.rst for the
 1.2 GHz grade, crossing.rst for the layouts of the register crossing's mend, and

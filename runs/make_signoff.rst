@@ -4,6 +4,80 @@ Runs of make signoff
 Each section records one ``make signoff`` run of a release or a release
 candidate, the newest first.
 
+Release 1.1.2: make signoff of 97a207e
+--------------------------------------
+
+This is the run that signs release 1.1.2 off: the register crossing's mend
+with the tops of A0, B0 and the grade laid out again on it
+(``runs/crossing.rst``, a0-15, b0-3 and g-5).
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` ran in the working checkout of
+97a207e, on the build folder in which every level had been built from the
+committed files on the same machine that day, so its build step rebuilt
+nothing. It started at 11:38:36 on 25 December 2026 and ended at 15:10:35, 3 h 32 min
+in all, of which the lanes took 12,712 s, with
+the tops' lane on 7 sign-off threads and the other on 8. For its first
+16 minutes a clean rebuild of 97a207e (``make signoff-build`` in a fresh
+clone with ``build/`` linked to a new, empty folder, at the lowest
+scheduling priority) shared the machine, and a picture of the grade's top
+was drawn. The rebuild's netlists, routed DEF, SPEF and final constraints
+equal the signed-off build's byte for byte at every level of A0, B0 and the
+grade, the slices' Liberty views and LEF too, and their GDS are equal record
+for record apart from the date records.
+
+``make signoff`` ended with "signoff: 27 passed, 0 failed". The others lane
+passed all 17 of its steps: cle_slice.13 (1,935 s), cle_slice_b0.8 (1,862 s),
+cle_slice_1200.7 (1,747 s) and ongole_cle_1200.6 (4,584 s), each SIGNOFF
+PASS, the reset check, the reset, fill pair and mutant cases
+(``case-fill-pair`` 371 s, ``case-fill-pair-level2`` 236 s,
+``case-mutants`` 297 s), the targets checks of A0's levels, and the grade's
+flat timing (setup +14.1 ps at SS, hold +3.5 ps at FF), scan checks and
+targets checks (SLVT 0% and 24.0%, hold buffers 3.49% and 5.57%). The tops
+lane passed all 10 of its steps: A0's scan checks and flat timing (setup
++9.6 ps, hold +10.9 ps), ongole_cle.10 (5,539 s) and ongole_cle_b0.8, each
+SIGNOFF PASS, and B0's flat timing (setup +2.2 ps, hold +6.9 ps), scan
+checks and targets checks (hold buffers 2.99% and 6.36%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Other figures
+   * - cle_slice.13
+     - +18.2
+     - +6.9
+     - 59.1 mW, IR 0.22%
+   * - ongole_cle.10
+     - +9.0
+     - +10.3
+     - port registers 43.4 ps of 45.45, 486.4 mW
+   * - cle_slice_b0.8
+     - +18.7
+     - +6.5
+     - 21 instances changed
+   * - ongole_cle_b0.8
+     - +8.1
+     - +6.0
+     - 155 instances changed (0.37%)
+   * - cle_slice_1200.7
+     - +23.8
+     - +8.9
+     - 65.4 mW
+   * - ongole_cle_1200.6
+     - +10.8
+     - +0.2
+     - port registers 34.1 ps of 41.65, 539.1 mW, IR 1.28%
+
+With ``--record`` every run wrote its figures to ``runs/signoff.csv``. A0's
+and B0's equal those of 97e308b's runs, since their layouts did not change;
+the grade's top's are those of its new layout. After the run, ``make
+b0-note`` (with ``make b0-trial-slice b0-trial-top`` run first), ``make
+grade-note``, ``make grade-physical-figures`` and ``make grade-image-top``
+wrote the generated tables and the grade's picture from these runs, and
+``make handoff`` wrote the views of all six levels.
+
 The crossing's mend: make signoff of 97e308b
 --------------------------------------------
 

@@ -61,20 +61,20 @@ ongole_cle,timed_endpoints,31256
 ongole_cle,wire_length_um,660438
 ongole_cle_1200,bench_latency_cycles,23
 ongole_cle_1200,bench_query_cycles,52
-ongole_cle_1200,cell_area_um2,5977.25
+ongole_cle_1200,cell_area_um2,6339.52
 ongole_cle_1200,core_area_um2,365198
 ongole_cle_1200,die_area_um2,368867
-ongole_cle_1200,excepted_endpoints,1876
+ongole_cle_1200,excepted_endpoints,1472
 ongole_cle_1200,exceptions,10
-ongole_cle_1200,hold_slack_ns,0.000724
+ongole_cle_1200,hold_slack_ns,0.000161
 ongole_cle_1200,max_delays_ns,13.333
 ongole_cle_1200,multicycles,3
 ongole_cle_1200,period_ns,0.833
-ongole_cle_1200,power_mw,536.983
-ongole_cle_1200,setup_slack_ns,0.002384
-ongole_cle_1200,synth_cells,22222
-ongole_cle_1200,timed_endpoints,31248
-ongole_cle_1200,wire_length_um,591050
+ongole_cle_1200,power_mw,539.069
+ongole_cle_1200,setup_slack_ns,0.010843
+ongole_cle_1200,synth_cells,22631
+ongole_cle_1200,timed_endpoints,31256
+ongole_cle_1200,wire_length_um,661492
 ongole_cle_b0,b0_changed_cells,155
 ongole_cle_b0,b0_changed_pct,0.373071
 ongole_cle_b0,bench_latency_cycles,23
