@@ -30,7 +30,8 @@ folder of the working checkout; a clean rebuild of 97a207e on an empty build
 folder gave byte-identical netlists, DEF, SPEF and constraints at every
 level. The release commit is the one that adds this section; the commits
 after 97a207e change documents, generated tables and the grade's picture
-only. ``tb/pending`` holds only the derivative's rows.
+only. ``tb/pending`` holds only the derivative's rows, and CI (``.ci/run``)
+of 97a207e passed its 15 steps in 864 s from a fresh clone.
 
 * A0 and B0: the figures of ``runs/signoff.csv`` are those of the layouts of
   97e308b (A0 top setup +9.0 ps, hold +10.3 ps; B0 top +8.1 ps and +6.0 ps,
